@@ -1,0 +1,195 @@
+Scatter store unit: design review
+=================================
+
+The architecture plan was reviewed before any design work by reviewers who had
+no part in writing it and were given only the requirements and the plan. They
+worked concrete cases through it step by step, recomputed its budgets and
+reported only faults that they could show. Rows R1 to R15 come from that
+review and rows S1 to S6 from a second reading of the corrected plan. Every
+fix is carried in the design specification, and no requirement was relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 16-line micro-op holds the merge stage while one-line micro-ops
+       follow. The DTLB has no ready, so a PPN answer lands in a stage that
+       is still full and a translation is lost. A full buffer with
+       ``l1_ready`` low does the same.
+     - serious
+     - C1 is the only place a micro-op waits. The request leaves only after
+       the previous micro-op's line count has passed and the credits for its
+       own lines are reserved, and nothing waits after it.
+     - ``test=multiline``, ``test=backpressure``, pipeline model
+   * - R2
+     - Entry 5 drains a full line and is reused for a 4-byte store to another
+       line. Only macro 0 is written, so 60 stale bytes go to the L1 under
+       the new address.
+     - serious
+     - The first write to a granule writes all eight of its valid bits, and
+       the drain masks valid bits with the granule bits.
+     - ``test=reuse``, ``test=random``
+   * - R3
+     - A line is stored every cycle. The drain picks and reads its entry in
+       the cycle in which the write stage merges a byte into it, and the
+       byte is lost when the entry is freed.
+     - serious
+     - A line never merges into an entry that the drain picks in that cycle
+       or has picked before.
+     - ``test=reuse``
+   * - R4
+     - A store merges in one cycle and writes the buffer in the next. A
+       younger overlapping probe compared in that next cycle finds neither
+       the tag nor a store in flight, and is not replayed.
+     - serious
+     - P1 compares with the tags and the in-flight state in the same cycle,
+       and the write stage counts as in flight.
+     - ``test=probes``, pipeline model
+   * - R5
+     - With ``l1_ready`` registered the drain learns of a drop a cycle late,
+       so it loses or repeats a line, or sends only every other cycle.
+     - serious
+     - ``l1_ready`` from its pin holds the ``l1_`` port registers, and the
+       drain reads one line ahead into a second line buffer.
+     - ``test=backpressure``, ``test=oneline``
+   * - R6
+     - An entry of age 250 waits below the threshold while 129 more ages
+       pass. A load of age 123 gives (123 - 250) mod 256 = 129 and takes the
+       store for younger, so it is not replayed.
+     - serious
+     - Ages compare within a window of 64. An entry 64 behind the newest age
+       sets an old bit, counts as older than every probe and is drained.
+     - ``test=probes``, protocol models
+   * - R7
+     - ``rst_n`` falls just after an edge with ``seq_valid`` and
+       ``seq_ready`` high. The sequencer completes the transfer at the next
+       edge, where the reset clears C0, and the micro-op is lost. With
+       ``clk`` stopped the outputs keep their power-up values.
+     - serious
+     - The four control outputs pass an AND with the asynchronously
+       asserted reset and the isolation control.
+     - ``test=resets``, four-state reset simulation
+   * - R8
+     - Toggle-based crossings. A ring reset after an odd number of updates
+       looks like an update of defaults, a core reset picks up the ring's
+       values only by chance, and counters changing every core cycle are
+       read torn.
+     - serious
+     - Request and acknowledge handshakes both ways, idle on either reset. A
+       configuration fetch after ``rst_n``, the defaults sent as one update
+       after a ring reset, and counter snapshots held until acknowledged.
+     - ``test=resets``, ``test=ring``
+   * - R9
+     - BIST starts with five lines buffered. A micro-op merges between march
+       steps, and after BIST the buffer drains march patterns as stores.
+     - serious
+     - The functional logic is held in reset and isolated for the whole BIST
+       instruction, so the buffer is discarded. The engine and its status
+       have their own reset.
+     - ``test=wrapper``, later the gate-level wrapper sequence
+   * - R10
+     - Scaled from a grid figure for a lower power density, the plan's
+       40 mW on 0.018 mm2 gives about 4% drop against its 2.4% target.
+     - serious
+     - Power budgeted per macro and per running clock pin. Each bump feeds
+       the M9 straps under its 16 um pad, wide M8 and M9 straps run under
+       each bump row, and a grid-only drop run comes before placement.
+     - grid-only drop run at the floorplan, sign-off ``ir``
+   * - R11
+     - 2,935 port registers with their gates and buffers need 9.5 to
+       10.6 um2 per um of edge, 73 to 82% of a 13 um band, and the skid
+       registers beside them push it past 130%.
+     - serious
+     - A band 16 to 17 um deep at 65% or less, with pipeline and skid
+       registers north of it.
+     - CI floorplan check, global-route overflow along the south edge
+   * - R12
+     - At width 64, slot 2k+1 adds 8 times its own index to the base instead
+       of taking slot 2k's address plus 4.
+     - moderate
+     - Slot 2k+1 takes slot 2k's address plus 4 and element k's mask bit,
+       and its index is ignored.
+     - ``test=malformed``
+   * - R13
+     - In the serial mode the functional ports have no clock, so about 2,935
+       ports are unconstrained.
+     - moderate
+     - The serial mode times the functional ports against ``wrck`` at 40% of
+       its period.
+     - sign-off ``sdc`` and ``constrained`` in the serial mode
+   * - R14
+     - The plan's 9,700 flops and 8,980 um2 leave out the buffer state,
+       carried slot data, hold gates, port buffers and hold buffers.
+     - moderate
+     - Planning figures restated as about 11,600 flops and 10,100 um2, a core
+       near 197 x 98 um. Macro clock pins hung about 60 ps early so that
+       their hold needs no buffer per input.
+     - first full-size synthesis count, early utilization
+   * - R15
+     - The macro pairs and their channels span about 147 um of the north
+       edge, over the middle where the plan put ``clk`` and the test clock
+       mux.
+     - moderate
+     - ``clk``, the test clock mux and the test pins go on the free west part
+       of the north edge.
+     - CI floorplan check, clock latency report
+   * - S1
+     - Macro clock gating leaves stale byte-valid bits. An entry is reused
+       for bytes 0 to 3 only. Bytes 5 to 7 sit in macro 1, which has no byte
+       to write, so its write clock stays off, their valid bits stay 1 and
+       the L1 gets mask 0xEF instead of 0x0F.
+     - serious
+     - A macro's write clock opens whenever any of its data or valid bits
+       must be written.
+     - ``test=reuse``
+   * - S2
+     - The drain threshold can hold stores for ever. At threshold 20 with 18
+       entries a 16-line micro-op waits for credits that never come. At
+       threshold 8 with one store held, a younger load replays for ever.
+     - serious
+     - The drain is also forced while C1 waits for credits, after a probe
+       hit until that entry is sent, and after 64 cycles without a buffer
+       write.
+     - ``test=ordering``
+   * - S3
+     - C1 counts a synonym as two lines, and the merge uses one. Each
+       synonym loses a credit, and the unit finally hangs.
+     - serious
+     - The merge stage returns one credit for each counted line that it
+       does not need.
+     - ``test=multiline``
+   * - S4
+     - Merging into older entries breaks store order. A flag in line A is
+       cleared, data is written to line B, then the flag is set. The last
+       store merges into A's entry, which drains before B, so the flag is
+       seen set with the old data.
+     - serious
+     - Ordering modes defined. The ordered mode merges only into the newest
+       entry and drains in allocation order.
+     - ``test=ordering``
+   * - S5
+     - A wrapper reset during a serial or BIST instruction switches the core
+       clock at once, cutting a clock pulse, and releases the core in an
+       unsafe state.
+     - serious
+     - A glitch-free test clock mux. The core is held in reset until the
+       switch is complete and released through the core reset synchronizer.
+     - ``test=resets``
+   * - S6
+     - The plan does not say whether the 32-bit index is signed, so an index
+       of 0xFFFF_FFFF could add 4 GiB times the width or subtract one
+       element.
+     - moderate
+     - The index is sign-extended to 48 bits before scaling, as the
+       interface specification states.
+     - ``test=malformed``
+
+The covered-by column names where each case is tested. Whether each test
+passes is recorded in the runs and the README, not here. Pipeline and protocol
+models are run by ``make model``.

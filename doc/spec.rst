@@ -1,0 +1,636 @@
+Scatter store unit: design specification
+========================================
+
+The scatter store unit (``ssu``) takes scatter micro-ops from a vector core's
+sequencer and turns them into 64-byte line writes for the L1 store pipe. For
+each micro-op we compute up to 16 element addresses, translate their pages
+through the DTLB, drop the bytes that a higher element overwrites, and merge
+the rest into lines with byte masks. The lines wait in a 32-entry write buffer
+until the drain sends them to the L1, one line per cycle. Two load probes per
+cycle ask whether an older store to their bytes is still held here.
+
+The block is flat, in ASAP7, at 800 MHz in the slow corner (SS, 0.63 V,
+100 C), with about 50,000 cells, 13 SRAM macros, full scan, an IEEE
+1500-style wrapper and a memory BIST. The interface specification gives all
+that is seen at the ports and registers. Here we describe how the unit does
+it, and its added rules bind the RTL and the reference model alike.
+
+Pipeline
+--------
+
+Cycle Cn is the cycle of a micro-op's stage n. C0 is the cycle in which it is
+accepted on the ``seq_`` pins.
+
+====== ================== ====================================================
+cycle  unit               work
+====== ================== ====================================================
+C0     ``ssu_seq_port``   taken into the port registers at the accepting edge
+C1     ``ssu_agu``        addresses, width rules, alignment check, byte masks,
+                          virtual same-line compares, line count L, then the
+                          credit and spacing check
+C2     DTLB               request on the ``tlb_req_`` pins for one cycle
+C3     DTLB               slot data and offsets move on in gated registers
+C4     ``ssu_tlb_port``   answer on ``tlb_resp_ppn``, taken at the end of C4
+C5     ``ssu_conflict``   PPN compares, same-line matrix, byte kill
+C6+    ``ssu_merge``      one line per cycle for L cycles
+W      ``ssu_wbuf``       tag match, merge or allocate and masked macro write,
+                          in the cycle after each merge cycle
+====== ================== ====================================================
+
+Each index is sign-extended to 48 bits and shifted left by the width code
+before it is added to the base, modulo 2^48. For example, base
+0x0000_1000_0000 with 4-byte elements and index 0xFFFF_FFFF gives
+0x0000_0FFF_FFFC. At width 3, slot 2k+1 takes slot 2k's address plus 4 and
+element k's mask bit. A micro-op with an active misaligned element is dropped
+at C1 and raises ``err_drop_inc``. Like a micro-op with no active element, it
+sends no request and is never in flight.
+
+C1 is the only place where a micro-op waits, because the DTLB has no ready and
+nothing may wait once a request has left. It has two places, the ``seq_`` port
+registers and the request registers (the ``tlb_req_`` port registers and the
+first carried stage). A micro-op waits in the request registers with
+``tlb_req_valid`` low until its L credits are free and max(L', P) cycles have
+passed since the previous request, where L' is the previous micro-op's line
+count and P the matrix pass count. The request then goes out for exactly one
+cycle, and the credits are taken at the same edge. ``seq_ready`` is
+registered. It is set for a cycle when the port registers will be empty then,
+or when the request registers will be empty or sending, so that the micro-op
+in the port registers can move on at the cycle's end. One-line micro-ops are
+thus accepted every cycle while each finds a free credit. The line count
+feeds this decision in the cycle it is computed, and we expect it to be the
+longest path in the block.
+
+Credits stand for free write-buffer entries. The front starts with 32 and
+spends L on each request. One credit comes back for each entry freed when the
+L1 takes its line (``credit_free``), each offered line that merges into an
+existing entry (``credit_merge``) and each counted line that the merge stage
+does not need (``credit_synonym``). C1 counts lines from the virtual line
+address (VPN and bits 11:6), which counts synonyms, two virtual pages of one
+physical page, twice. Without the synonym credit each synonym would lose a
+credit for good, and the unit would finally hang.
+
+``ssu_conflict`` compares PPN and bits 11:6 of every pair of active slots (120
+pairs at 16 slots) and clears from each slot's mask the bytes that a higher
+slot on the same line also writes. ``MATRIX_SLOTS`` (8 to 16, default 16) is
+the number of slots whose row of compares is built in one cycle. The matrix
+then takes P = ceil(16 / ``MATRIX_SLOTS``) passes, and a micro-op holds the
+conflict and merge stages for max(L, P) cycles, so at 8 even a one-line
+micro-op takes two. Every value in the range must work, and the trial
+synthesis chooses one.
+
+Each merge cycle takes the lowest live slot whose line has not been offered,
+gathers every live slot on that line, and routes their bytes through the
+16-source byte crossbar into one line and mask. The actual lines go first.
+In each remaining counted cycle the stage idles and returns a synonym credit.
+
+Write buffer
+------------
+
+Entries are allocated and freed in order, so the buffer is a ring with an
+allocation pointer and a drain pointer, and the entry number is the macros'
+word address. Each entry keeps in flops its tag (38 bits), its oldest age (8),
+an old bit, eight granule bits, a valid bit and a picked bit, set once the
+drain starts to read it. An entry stays valid until the L1 takes its line.
+
+In the write stage the offered line is compared with every valid tag. The
+candidate is the newest entry that holds the line. The line merges into it
+only if the drain has not picked it, in this cycle or before, and in the
+ordered mode only if it is also the newest entry of the buffer. Otherwise a
+new entry is allocated. Both modes drain in allocation order.
+
+=============== ==========================================================
+mode            a line merges into
+=============== ==========================================================
+ordered (1)     the newest entry, if it holds the line and is not picked
+relaxed (0)     the newest entry holding the line, if it is not picked
+=============== ==========================================================
+
+The ordered mode keeps every store behind all older stores. Take a flag in
+line A cleared, data written to line B and then the flag set. In the relaxed
+mode the last store merges into A's entry, which drains before B, so another
+core can see the new flag with the old data. Note that the relaxed mode must
+also take the newest matching entry. After a stretch in the ordered mode a
+line can have two entries, and merging into the older one would let a newer
+byte reach the L1 before an older one.
+
+Memories
+--------
+
+Data and byte-valid bits are held in 13 ``fakeregfile_32x46`` macros from the
+ASAP7 platform (two clocks, masked 1R1W, 32 x 46 bits, 6.08 x 16.8 um, pins on
+one long edge in M4), each behind ``ssu_sram_32x46``. Macro k holds byte lanes
+5k to 5k+4.
+
+=========== ===============================================================
+bits        content of macro k
+=========== ===============================================================
+8j+7:8j     data of byte 5k+j, for j = 0 to 4
+40+j        valid bit of byte 5k+j
+45          unused and never written
+=========== ===============================================================
+
+Macro 12 holds bytes 60 to 63, so its lane 4 is never written either. A merge
+writes its bytes and their valid bits by mask, with no read-modify-write. A
+reused entry still holds the last line's valid bits, so the first write to a
+granule (its granule bit still clear) writes all eight valid bits of that
+granule, 1 for the bytes written and 0 for the others. The drain clears the
+valid bits of every granule whose granule bit is clear.
+
+Each macro has its own clock gates for ``wclk`` and ``rclk``. The write clock
+opens whenever any of the macro's data or valid bits must be written,
+including valid bits that a first granule write clears. For example, an entry
+that last held a full line is reused for bytes 0 to 3. Valid bits 4 to 7 must
+be cleared, and bytes 5 to 7 sit in macro 1, which has no data byte to write.
+If its write clock stayed off, the L1 would get mask 0xEF instead of 0x0F.
+The read clock opens when the drain reads an entry with a granule bit set on
+one of the macro's lanes, and for the BIST.
+
+The platform's behavioural model ORs the write data into the word and ignores
+the mask, so we use our own model with masked writes in every simulation. Its
+read data is valid in the cycle after the read and holds until the next read.
+The platform has only a typical Liberty view, so every timing or power figure
+that rests on the macros is an estimate.
+
+Drain
+-----
+
+The drain picks entries at the drain pointer. A picked entry is read, and its
+line arrives a cycle later in the ``l1_`` port registers, or in a second line
+buffer while those still wait for the L1. Data bytes outside the mask are
+driven as zero. ``l1_ready`` from its pin enables the ``l1_`` port registers
+in the same cycle (its own port register serves the wrapper only). With the
+line read ahead, the drain sends a line every cycle and never loses or
+repeats one when ``l1_ready`` drops. An entry is freed, and its credit
+returned, at the edge where the L1 takes its line.
+
+The drain picks while at least ``drain_threshold`` valid entries are not yet
+picked, so the buffer settles at the threshold less one, and a picked entry
+is always sent. It also picks regardless of the threshold:
+
+* while a micro-op waits at C1 for credits (``credit_wait``);
+* after a probe finds an older store in an entry, until that entry is sent;
+* after 64 cycles without a write into the buffer, until the buffer is empty;
+* while any entry is old.
+
+These keep every wait finite. With threshold 20, 18 entries and a 16-line
+micro-op waiting, nothing would otherwise move again, and with threshold 8
+and one store held, a younger load to its bytes would replay for ever.
+
+Ages and probes
+---------------
+
+Ages are 8-bit and compared modulo 256. Age a is older than age b when
+(b - a) mod 256 lies in 1 to 127. The unit keeps the newest age seen in
+accepted micro-ops and valid probes. An entry whose oldest age falls 64 to 127
+behind it sets its old bit until it is freed. An old entry counts as older
+than every probe, is drained at once and adds one to ``err_old``. Micro-ops in
+flight have no old bit, so the in-flight rule relies on the L1 taking lines
+often enough that no micro-op stays in flight while 128 ages pass.
+
+A probe is taken into the port registers at the end of P0. In P1 both probes
+are compared with all 32 tags (line, granule overlap, and age or old bit) and
+with the in-flight state. P2 and P3 reduce this to one replay bit per probe,
+and the answer registers load at the end of P3, so a probe sampled at edge n
+is answered in cycle n+4.
+
+A micro-op is in flight from its acceptance until the cycle in which its last
+line sits in the ``mrg_`` registers, that cycle included, and from the next
+cycle the line is in the tags. So the write stage counts as in flight and an
+accepted store is never hidden from probes. The in-flight check does not look
+at addresses. An entry answers until the edge at which the L1 takes its line.
+A probe that hits an entry marks it for the forced drain.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (1.25 ns) drives the core, the port registers and the macros through
+the test clock mux. ``ring_clk`` (10 ns) drives the ring node. ``wrck``
+(20 ns) drives the WIR, WBY and BIST status, and the core under ``WS_EXTEST``
+and ``WS_INTEST``. ``clk`` enters on the west part of the north edge, and one
+tree drives everything behind the mux. The port registers get their own
+branch, balanced within 5% of the period (62 ps) of their mean. The macro
+clock pins are left out of tree building and hung on the tree about 60 ps
+early afterwards, which meets their 50 ps hold without a buffer on each of
+the 1,352 macro inputs.
+
+``ssu_clock_mux`` selects ``wrck`` under the two serial instructions and is
+glitch-free. Each clock has an enable register that switches on that clock's
+falling edge, and an enable rises only after the other has fallen, so no
+pulse is clipped whenever the select changes, through ``wrstn`` too. The
+enable registers are reset (to ``clk``) only while both ``rst_n`` and
+``wrstn`` are low, as at power-up.
+
+``rst_n``, ``ring_rst_n`` and ``wrstn`` are each asserted asynchronously and
+released through a two-register synchronizer (``ssu_sync``) in their own
+domain. All other registers take a synchronous reset, so they map to the
+kit's scan flops, which have no reset pin. The core reset synchronizer is
+asserted by the ``rst_n`` pin, by ``hold_core``, by the clock mux while it is
+between clocks, by the BIST while it drives the macros, and on leaving
+``WS_INTEST`` or ``WP_INTEST``, whose patterns leave the core in an arbitrary
+state. It releases ``core_reset`` on the core clock once all have gone. A
+wrapper reset during a serial or BIST instruction therefore finishes the
+current pulse, switches back to ``clk`` and only then lets the core out of
+reset.
+
+The four control outputs leave their registers through an AND with
+``port_enable``, which falls as soon as the ``rst_n`` pin falls or the wrapper
+isolates, with or without a clock, so no transfer is taken from that moment.
+Note that under ``WS_EXTEST`` they show their cells only while ``rst_n`` is
+high.
+
+Crossings use request and acknowledge handshakes that return to idle on a
+reset of either side, so a reset never creates a transfer.
+
+====================== ================ ======================================
+crossing               direction        method
+====================== ================ ======================================
+configuration update   ring to core     handshake, data held in a send
+                                        register that no reset changes
+configuration fetch    core to ring     request after each core reset, held
+                                        until an update arrives
+error counter snapshot both             handshake, counters copied on the
+                                        request and held until acknowledged
+WIR decodes            ``wrck`` to core synchronizers, except ``isolate`` on
+                                        the output ANDs
+BIST start             ``wrck`` to core synchronizer
+BIST done and pass     core to ``wrck`` synchronizers, done raised 32 cycles
+                                        after the last compare
+====================== ================ ======================================
+
+A ring reset alone returns the ring registers to their defaults and, once
+released, sends them as one update. An update that the core has already seen
+is still applied in full before the defaults. After a core reset, ``seq_ready``
+waits for the fetched configuration (``cfg_valid``). Done is delayed so that a
+capture never sees done before its pass bit, which crosses separately.
+
+Test
+----
+
+Every register on ``clk`` and ``ring_clk`` is a scan flop except the reset
+synchronizers. The ``wrck`` domain (WIR, WBY, BIST status) holds the test
+setup and is not scanned. Clock gates are ICGx1 with the test enable on
+``scan_en``. The 32 parallel chains are balanced within 2% and ordered by
+placement, with a DLLx1 lockup latch wherever a chain passes from one clock
+branch or domain to another. In the scan modes the tester pulses ``ring_clk``
+with ``clk``, so the ring registers shift on their own clock. The chains are
+listed in the test integration notes.
+
+The boundary register is the 2935 port registers. Each has a hold path so that
+INTEST can apply and EXTEST can observe. Under the serial instructions it
+shifts from ``wr_si`` to ``wr_so`` on ``wrck`` through the test clock mux,
+and under ``WP_INTEST`` its cells are ordinary chain cells. The WIR is 3 bits,
+and its decodes change only at ``wr_update`` or ``wrstn``.
+
+==== =================== ============ ===== ======= ===== ===== =====
+code instruction         register     clock isolate hold  scan  mbist
+                                      sel           core  mode  run
+==== =================== ============ ===== ======= ===== ===== =====
+0    ``WS_BYPASS``       WBY (1)      0     0       0     0     0
+1    ``WS_EXTEST``       WBR (2935)   1     0       1     0     0
+2    ``WS_INTEST``       WBR (2935)   1     1       0     0     0
+3    ``WP_INTEST``       WBY (1)      0     1       0     1     0
+4    ``WS_MBIST_RUN``    status (26)  0     1       1     0     1
+5    ``WS_MBIST_STATUS`` status (26)  0     0       0     0     0
+6    ``WS_ISOLATE``      WBY (1)      0     1       1     0     0
+7    reserved            WBY (1)      0     0       0     0     0
+==== =================== ============ ===== ======= ===== ===== =====
+
+``ssu_mbist`` has one march engine and 13 comparators, and runs on ``clk`` at
+800 MHz over all 13 macros at once, through both ports. The march has
+masked-write steps that check that masked-off bits keep their value, since
+the write buffer relies on it. While ``WS_MBIST_RUN`` is loaded the functional
+logic is held in reset and isolated, so BIST discards the buffer. The engine
+and its status have their own reset.
+
+Timing modes
+------------
+
+======= =========================================== ===========================
+mode    clocks (ns)                                 case analysis
+======= =========================================== ===========================
+func    clk 1.25, ring_clk 10, wrck 20              ``WS_BYPASS``, scan_en 0
+shift   clk 10, ring_clk 10 in phase, wrck 20       ``WP_INTEST``, scan_en 1
+capture clk 1.25, ring_clk 10, wrck 20              ``WP_INTEST``, scan_en 0
+bist    clk 1.25, ring_clk 10, wrck 20              ``WS_MBIST_RUN``
+serial  wrck 20 through the test mux, ring_clk 10   clock select 1
+======= =========================================== ===========================
+
+Case analysis is set on the WIR decodes that a mode fixes and on ``scan_en``.
+The clocks are asynchronous to each other, except ``clk`` and ``ring_clk`` in
+the shift mode. In the shift and serial modes the functional ports are timed
+at 40% of the period of the clock that moves them. Every mode closes setup at
+SS and hold at SS and FF, with the specification's uncertainties and 5% OCV.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle at 52% starting utilization, fixed at RTL
+freeze from the measured area, with a core near 197 x 98 um by planning
+estimate. Signals use M1 to M7, and M8 and M9 carry only power.
+
+The 2935 functional pins lie on the south edge in boundary register order, so
+the interfaces run west to east as sequencer, DTLB, L1 and probes, and the
+serial boundary chain runs straight along the edge. They use M3, M5 and M7 at
+about 67 nm a pin, which gives the spans below. Their port registers, wrapper
+hold gates and port buffers sit in a band 16 to 17 um deep along the edge, in
+the same order, at 65% utilization or less. Pipeline and skid registers sit
+north of the band.
+
+=========== ====== ================ ==============================================
+interface   pins   span (um)        logic above the band
+=========== ====== ================ ==============================================
+sequencer   1100   0 to 74          AGU and carried pipeline
+DTLB        1105   74 to 148        conflict matrix over ``tlb_resp_ppn``, merge
+L1          616    148 to 189       write buffer tags and drain
+probes      114    189 to 197       probe compare
+=========== ====== ================ ==============================================
+
+The 13 macros stand in mirrored pairs along the north edge over the centre and
+east, pin edges facing each other across a common channel wide enough for hold
+buffers. Six pairs and a single macro take about 147 um from the east corner
+(planning estimate). The 82 pins of the clocks, resets, ring, wrapper and scan
+use the free west part of the north edge, beside the test clock mux.
+
+Power grid and IR drop
+----------------------
+
+Supply comes from bumps above the block at a 50 um pitch for each rail, the
+two rails interleaved by half a pitch. Each bump feeds the grid at every M9
+strap of its rail under its pad, not at one point, because a point source
+crowds the whole bump current into one strap and overstates the drop beside
+it. The pad size therefore sets the drop near each bump. The chip owns the
+bump map, so we take a 16 um square pad, about a third of the pitch, and the
+integration notes ask for it to be confirmed. Wide M8 and M9 straps run under
+each bump row, over M5, M6 and M7 straps and the M1 and M2 rails.
+
+The specification allows 3% static drop per rail at 1.25 times the power of
+the densest workload (every micro-op touching 16 lines, the drain and both
+probes busy every cycle). Drop is linear in current, so at the workload's own
+power the target is 3 / 1.25 = 2.4%, or 15 mV at 0.63 V. A grid-only drop run
+at the floorplan, with the estimated current, comes before placement work.
+
+Sizes and margins
+-----------------
+
+All figures in this section are planning estimates.
+
+The pin counts in the floorplan table follow from the interface tables, for
+example 1 + 48 + 512 + 512 + 16 + 2 + 8 inputs and one output for the
+sequencer. The north edge has 82 pins (clocks and resets 4, ring 7, wrapper 6
+and scan 65). On a 197 um edge the 2935 functional pins take 67 nm each. M3,
+M5 and M7 have 36, 48 and 64 nm pitches, so with a pin on every second track
+the edge has about 6,300 slots, of which the pins use 46%.
+
+================================================ ======
+flops                                            count
+================================================ ======
+port registers (boundary register)               2,935
+write buffer state, 32 entries of about 57 bits  1,800
+slot data, masks and offsets carried to C5       3,300
+merge, probes, ring, wrapper, BIST and control   3,600
+total                                            11,600
+================================================ ======
+
+With the macros (13 x 102.1 = 1,328 um2) the starting area is about
+10,100 um2. At 52% that needs 19,400 um2, and a 2:1 rectangle of that area is
+197 x 98.5 um. Hold and repair buffers at the port inputs, in scan shift and
+at the macro inputs will bring utilization to about 61 to 69%.
+
+A port register costs about 0.64 to 0.71 um2 with its scan flop (0.36), hold
+gate (0.13), port buffer and, for an input, a hold buffer. At 14.9 ports per
+um of edge that is 9.5 to 10.6 um2 per um, which at 65% needs 14.6 to 16.3 um
+of depth, hence the 16 to 17 um band.
+
+Every functional port is registered, so a port path is only a buffer and a
+hold gate before a register, or a register, an AND at most and a buffer after
+one. The time left inside is the period less the outside delay and 40 ps of
+setup uncertainty.
+
+============ ========== =============
+interface    outside    left inside
+============ ========== =============
+sequencer    500 ps     710 ps
+L1           560 ps     650 ps
+DTLB         625 ps     585 ps
+probes       680 ps     530 ps
+ring         4 ns       5.96 ns
+wrapper      8 ns       11.96 ns
+============ ========== =============
+
+The tightest is the probe input, with about 165 ps of path in 530 ps. The
+heaviest is ``l1_ready``, which must enable the 615 ``l1_`` output registers
+through a buffer tree. The probe compare (38-bit tags across 32 entries,
+qualified by granule and age) takes about 600 ps and the conflict matrix
+behind the DTLB port registers about 450 ps, so each fits one cycle. The
+macro read into the ``l1_`` port registers takes about 525 ps, an estimate on
+the typical model (218 ps clock to output).
+
+Power for the densest workload at the typical corner is an estimate resting
+on the macro's typical model. A running macro clock pin costs 1.345 pJ an
+edge, 2.15 mW at 800 MHz. A 4-byte store fills one granule, which spans 2.4
+macros on average, so a cycle that writes one new line and drains one runs
+about 4.8 macro clock pins.
+
+============================================== ======
+power                                          mW
+============================================== ======
+13 macros active, 1.2 mW each                  15.6
+4.8 macro clock pins at 2.15 mW                10.2
+logic and clock tree                           15
+total                                          41
+============================================== ======
+
+That is 2.1 W/mm2 over the core, high for the area, so the grid rather than
+the cells may set the drop. The BIST can run all 26 macro clock pins, up to
+56 mW for the pins alone, above the power that the grid is sized for.
+
+About 11,500 scanned flops give chains of about 360, which 2% holds within 7
+flops of each other, and 3.6 us of shift per pattern at 100 MHz. The wrapper
+sequence (instruction loads, bypass, a boundary register pattern shifted in
+and out, BIST of under 2,000 ``clk`` cycles and a status read) takes about
+6,100 WRCK cycles.
+
+Figures printed by the testbench
+--------------------------------
+
+``FIGURE oneline_rate_pct`` comes from ``test=oneline``, where one-line
+micro-ops with 16 active slots are offered back to back. It is 100 times the
+micro-ops accepted less one, over the cycles from the first acceptance to the
+last, and must be at least 100. ``FIGURE probe_answer_cycles`` is the worst
+probe-to-answer latency seen, at most 4, and every run that sends probes
+prints it. ``FIGURE wrapper_cycles`` comes from ``test=wrapper`` and counts
+the WRCK cycles of the wrapper sequence, which must stay under 20,000. The
+workload run (``test=workload``) carries the densest traffic and gives the
+activity for power. It must not print ``oneline_rate_pct``, because sign-off
+takes a figure from the workload run first.
+
+Unit boundaries
+---------------
+
+The RTL is split into three groups that are written side by side: the front
+(sequencer port to merge), the back (write buffer, drain, probes and the
+macros) and the test and clock infrastructure. Inside a group the module
+ports are the group's own choice. The signals that cross between groups are
+fixed here. All of them are in the core clock domain (``clk`` after the test
+clock mux) unless stated, active high, and registered at their source unless
+marked combinational.
+
+Common
+~~~~~~
+
+========================== =========================================================
+signal                     meaning
+========================== =========================================================
+``clk``                    core clock after ``ssu_clock_mux``
+``core_reset``             synchronous core reset, high for at least two cycles;
+                           every core register except the port data registers
+                           takes its reset value at an edge where it is high
+``port_enable``            low while the ``rst_n`` pin is low (asserted at once,
+                           released through a synchronizer) or the wrapper
+                           isolates; ANDed onto the four control outputs
+========================== =========================================================
+
+Boundary register
+~~~~~~~~~~~~~~~~~
+
+Each port module keeps its port registers as a stretch of the WBR, with its
+own ``wbr_si`` and ``wbr_so``, in the order that the interface gives. The top
+chains ``ssu_seq_port``, ``ssu_tlb_port``, ``ssu_drain`` (the ``l1_`` port)
+and ``ssu_probe`` from the wrapper's WBR output to its WBR input. The wrapper
+drives, combinationally from its pins and instruction:
+
+========================== =========================================================
+signal                     meaning
+========================== =========================================================
+``wbr_shift``              every cell takes the cell before it (``wbr_si`` first)
+``wbr_capture_in``         input cells load their pins
+``wbr_capture_out``        output cells load what the core would load into them
+``wbr_hold``               a serial boundary instruction is active: cells keep
+                           their value unless shifting or capturing
+========================== =========================================================
+
+For an input cell the next value is, in priority order: ``wbr_si``-side
+neighbour on ``wbr_shift``; its pin on ``wbr_capture_in``; itself on
+``wbr_hold``; otherwise its functional next value. An output cell is the
+same with ``wbr_capture_out`` and the core's value. ``core_reset`` acts only
+in the functional case. A control output register drives its pin through an
+AND with ``port_enable``; its WBR cell is the register itself.
+
+Translation to conflict matrix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within the front, ``ssu_conflict`` and ``ssu_merge`` are written apart from
+the first stages. ``ssu_tlb_port`` and the carried pipeline hand over, in the
+cycle after the DTLB answer is sampled (C5), these registered signals:
+
+========================== ===== ====================================================
+signal                     bits  meaning
+========================== ===== ====================================================
+``xlt_valid``              1     a translated micro-op is present (one cycle only)
+``xlt_age``                8     its age
+``xlt_lines``              5     lines counted at C1 (1 to 16)
+``xlt_active``             16    active slots after the width rules
+``xlt_size``               2     bytes a slot writes: 0 one, 1 two, 2 four
+``xlt_offset``             96    slot s byte offset in its line (address 5:0)
+``xlt_index``              96    slot s address bits 11:6
+``xlt_ppn``                512   slot s PPN, straight from the port registers
+``xlt_data``               512   slot s data, low bytes first
+========================== ===== ====================================================
+
+Two slots are on one line when their PPN and address bits 11:6 are equal.
+``xlt_valid`` never rises while the conflict and merge stages are still busy
+with an earlier micro-op: the second stage spaces the DTLB requests by the
+earlier micro-op's ``xlt_lines`` and by the matrix passes, which are
+``(16 + MATRIX_SLOTS - 1) / MATRIX_SLOTS`` cycles. The merge stage spends
+exactly ``xlt_lines`` cycles (at least the pass count) on each micro-op,
+offers its actual lines in the first of them, and returns one credit for each
+counted line that it does not offer (synonyms), on the ``credit_synonym``
+signal to the second stage, one a cycle.
+
+Front to back
+~~~~~~~~~~~~~
+
+========================== ===== ====================================================
+signal                     bits  meaning
+========================== ===== ====================================================
+``mrg_valid``              1     a merged line is offered to the write buffer
+``mrg_line``               38    line address
+``mrg_data``               512   line data, byte b in bits 8b+7:8b
+``mrg_bytes``              64    bytes written
+``mrg_age``                8     age of the micro-op
+``acc_valid``              1     a micro-op was accepted at the last edge
+``acc_age``                8     its age
+``flight_any``             1     some accepted micro-op has lines not yet offered,
+                                 counting the cycle in which its last line sits
+                                 in the ``mrg_`` registers
+``flight_oldest_age``      8     age of the oldest such micro-op
+``credit_wait``            1     the second stage waits for write-buffer entries
+``err_drop_inc``           1     a micro-op was dropped as misaligned
+========================== ===== ====================================================
+
+The write buffer takes one ``mrg_`` line in every cycle; there is no ready.
+The front may offer a line only against a credit that it holds: it starts
+with 32, takes one for each counted line of a micro-op before the DTLB
+request leaves, and gets one back for each counted line that turns out not
+to be needed (synonyms) and for each back-to-front return below.
+
+Back to front
+~~~~~~~~~~~~~
+
+========================== ===== ====================================================
+signal                     bits  meaning
+========================== ===== ====================================================
+``credit_free``            1     an entry was freed (one credit)
+``credit_merge``           1     an offered line merged into an existing entry
+                                 (one credit)
+========================== ===== ====================================================
+
+Configuration and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Driven by ``ssu_ring`` in the ``clk`` domain:
+
+========================== ===== ====================================================
+signal                     bits  meaning
+========================== ===== ====================================================
+``cfg_threshold``          6     drain threshold
+``cfg_ordered``            1     ordering mode
+``cfg_valid``              1     the core holds a configuration fetched since its
+                                 reset; ``seq_ready`` stays low until it rises
+``err_old_inc``            1     (from the back) an entry became old
+========================== ===== ====================================================
+
+Memory BIST
+~~~~~~~~~~~
+
+``ssu_wbuf`` instantiates the 13 ``ssu_sram_32x46`` and passes one BIST port
+through to all of them. ``ssu_sram_32x46`` has the functional write and read
+ports, the BIST port, ``scan_en`` for its clock gates' test enable, and two
+``ssu_clock_gate`` instances that open ``wclk`` only for a write and
+``rclk`` only for a read. Read data is valid in the cycle after the read
+request and holds until the next read.
+
+========================== ======= ==================================================
+signal                     bits    meaning
+========================== ======= ==================================================
+``bist_sel``               1       the BIST drives every macro's pins
+``bist_wr_en``             1       write at ``bist_wr_addr``
+``bist_wr_addr``           5
+``bist_wr_data``           46      the same pattern to every macro
+``bist_wr_mask``           46      bit mask of the write
+``bist_rd_en``             1       read at ``bist_rd_addr``
+``bist_rd_addr``           5
+``bist_rd_data``           598     macro m in bits 46m+45:46m
+========================== ======= ==================================================
+
+Wrapper decodes
+~~~~~~~~~~~~~~~
+
+``ssu_wrapper`` (on ``wrck``) gives static decodes of its instruction:
+``clock_sel_wrck`` (``WS_EXTEST``, ``WS_INTEST``), ``isolate``
+(``WS_INTEST``, ``WP_INTEST``, ``WS_MBIST_RUN``, ``WS_ISOLATE``),
+``hold_core`` (``WS_EXTEST``, ``WS_MBIST_RUN``, ``WS_ISOLATE``),
+``scan_mode`` (``WP_INTEST``) and ``mbist_run``. These change only at
+``wr_update`` or ``wrstn``, and are taken into ``clk`` through synchronizers
+where they act on ``clk`` logic, except ``isolate``, which acts at once on the
+output ANDs.
