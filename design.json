@@ -1,0 +1,62 @@
+{
+  "top": "ssu",
+  "files": [
+    "rtl/ssu_pkg.sv",
+    "rtl/ssu_clock_gate.sv",
+    "rtl/ssu_sync.sv",
+    "rtl/ssu_clock_mux.sv",
+    "rtl/ssu_sram_32x46.sv",
+    "rtl/ssu_seq_port.sv",
+    "rtl/ssu_agu.sv",
+    "rtl/ssu_tlb_port.sv",
+    "rtl/ssu_conflict.sv",
+    "rtl/ssu_merge.sv",
+    "rtl/ssu_wbuf.sv",
+    "rtl/ssu_drain.sv",
+    "rtl/ssu_probe.sv",
+    "rtl/ssu_ring.sv",
+    "rtl/ssu_wrapper.sv",
+    "rtl/ssu_mbist.sv",
+    "rtl/ssu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "wrck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false},
+    {"port": "wrstn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ssu_tb",
+    "files": ["tb/ssu_ref_pkg.sv", "tb/ssu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=oneline",
+      "+test=probes",
+      "+test=wrapper",
+      "+test=resets",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=multiline",
+      "+test=reuse",
+      "+test=ordering",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ssu_ref_pkg.sv",
+  "macros": ["fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["flow/constraints/ssu.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
