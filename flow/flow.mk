@@ -1,0 +1,116 @@
+# Flow of ssu from RTL through placement
+
+FLOW_DIR      ?= flow
+FLOW_BUILD    ?= build/ssu
+FLOW_THREADS  ?= 4
+PLACE_THREADS ?= 8
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+MATRIX_SLOTS  ?=
+
+FLOW_SCRIPTS  := $(FLOW_DIR)/scripts
+FLOW_SDC      := $(FLOW_DIR)/constraints/ssu.sdc
+FLOW_RTL      := $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON   := $(FLOW_SCRIPTS)/common.tcl $(FLOW_SDC)
+FLOW_LOGS     := $(FLOW_BUILD)/logs
+
+export FLOW_DIR FLOW_BUILD FLOW_THREADS PLACE_THREADS FLOW_SDC PLATFORM_DIR MATRIX_SLOTS
+
+# Content stamps
+# Each stage depends on a file of hashes (STAGE.inputs) that is rewritten only when the content
+# of its inputs or settings changes, so a stage is redone on new content and never on a date.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(dir $(1)) $(FLOW_LOGS)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# $(call place_route,SCRIPT,LOG)
+define place_route
+	$(PLACE_ROUTE) $(FLOW_SCRIPTS)/$(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: synth floorplan pdn ir-estimate scan-swap global-place scan-stitch place check-floorplan flow-clean
+.PHONY: flow-stamps
+flow-stamps:
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+ir-estimate: $(FLOW_BUILD)/3_ir_estimate.rpt
+scan-swap: $(FLOW_BUILD)/4_scan_swap.odb
+global-place: $(FLOW_BUILD)/5_global_place.odb
+scan-stitch: $(FLOW_BUILD)/6_scan_stitch.odb
+place: $(FLOW_BUILD)/7_place.def
+check-floorplan: $(FLOW_BUILD)/check_floorplan.rpt
+
+# Synthesis
+$(FLOW_BUILD)/1_synth.inputs: $(FLOW_RTL) $(TOOLS_DIR)/synth.tcl $(FLOW_SDC) flow-stamps
+	$(call content_stamp,$@,$(FLOW_RTL) $(TOOLS_DIR)/synth.tcl $(FLOW_SDC),$(MATRIX_SLOTS) $(shell $(SYNTHESIS_VERSION)))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.inputs
+	SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(FLOW_BUILD) SYNTH_THREADS=4 \
+	  $(SYNTHESIS) > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }
+
+# Floorplan
+$(FLOW_BUILD)/2_floorplan.inputs: $(FLOW_BUILD)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_DIR)/pin_order.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^),$(shell $(PLACE_ROUTE_VERSION)))
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.inputs
+	$(call place_route,floorplan.tcl,2_floorplan)
+
+# Power grid
+$(FLOW_BUILD)/3_pdn.inputs: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/3_pdn.inputs
+	$(call place_route,pdn.tcl,3_pdn)
+
+# Static drop of the grid alone, at the floorplan
+$(FLOW_BUILD)/3_ir_estimate.inputs: $(FLOW_BUILD)/3_pdn.odb $(FLOW_SCRIPTS)/ir_estimate.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/3_ir_estimate.rpt: $(FLOW_BUILD)/3_ir_estimate.inputs
+	$(call place_route,ir_estimate.tcl,3_ir_estimate)
+
+# Scan flops
+$(FLOW_BUILD)/4_scan_swap.inputs: $(FLOW_BUILD)/3_pdn.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/4_scan_swap.odb: $(FLOW_BUILD)/4_scan_swap.inputs
+	$(call place_route,scan_swap.tcl,4_scan_swap)
+
+# Global placement
+$(FLOW_BUILD)/5_global_place.inputs: $(FLOW_BUILD)/4_scan_swap.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/5_global_place.odb: $(FLOW_BUILD)/5_global_place.inputs
+	$(call place_route,global_place.tcl,5_global_place)
+
+# Scan chains
+$(FLOW_BUILD)/6_scan_stitch.inputs: $(FLOW_BUILD)/5_global_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/6_scan_stitch.odb: $(FLOW_BUILD)/6_scan_stitch.inputs
+	$(call place_route,scan_stitch.tcl,6_scan_stitch)
+
+$(FLOW_BUILD)/6_scan_stitch.def: $(FLOW_BUILD)/6_scan_stitch.odb ;
+
+# Placement with repair
+$(FLOW_BUILD)/7_place.inputs: $(FLOW_BUILD)/6_scan_stitch.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/7_place.def: $(FLOW_BUILD)/7_place.inputs
+	$(call place_route,place.tcl,7_place)
+
+$(FLOW_BUILD)/7_place.odb: $(FLOW_BUILD)/7_place.def ;
+
+# Floorplan and scan targets on the placed design
+$(FLOW_BUILD)/check_floorplan.inputs: $(FLOW_BUILD)/7_place.def $(FLOW_SCRIPTS)/check_floorplan.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_DIR)/pin_order.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/check_floorplan.rpt: $(FLOW_BUILD)/check_floorplan.inputs
+	$(call place_route,check_floorplan.tcl,check_floorplan)
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

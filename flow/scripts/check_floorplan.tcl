@@ -1,0 +1,279 @@
+# Holds a placed ssu and the flow's settings to the floorplan and scan targets
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_common.tcl]
+source $::env(FLOW_DIR)/pin_order.tcl
+
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "7_place"}]
+read_db $build/$stage.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+set report [open $build/check_floorplan.rpt w]
+
+proc result {pass text} {
+  global report failures
+  set line "[expr {$pass ? "PASS" : "FAIL"}] $text"
+  puts $report $line
+  puts $line
+  if {!$pass} {
+    incr failures
+  }
+}
+
+proc microns {value} {
+  global dbu
+  expr {$value / double($dbu)}
+}
+
+set core [$block getCoreArea]
+set core_llx [microns [$core xMin]]
+set core_lly [microns [$core yMin]]
+set core_urx [microns [$core xMax]]
+set core_ury [microns [$core yMax]]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+set die [$block getDieArea]
+set die_height [microns [$die yMax]]
+
+# Outline
+# The core is a 2:1 rectangle within a row, at 52% of the synthesized area within a point.
+result [expr {abs($core_width - 2 * $core_height) <= 0.27 * 2}] \
+  [format "core %.2f x %.2f um is 2:1" $core_width $core_height]
+set outline [open $build/2_floorplan_outline.tsv]
+gets $outline
+lassign [split [gets $outline] \t] synthesized_area
+close $outline
+set start [expr {$synthesized_area / ($core_width * $core_height)}]
+result [expr {abs($start - 0.52) <= 0.01}] [format "starting utilization %.1f%% (52%%)" [expr {100 * $start}]]
+
+# Utilization of the placed design
+set cell_area 0.0
+set macro_area 0.0
+set band_area 0.0
+set band_depth 17.0
+set cells {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  lappend cells $inst
+  set cell_area [expr {$cell_area + $area}]
+  if {[microns [$box yMax]] <= $core_lly + $band_depth} {
+    set band_area [expr {$band_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+result [expr {$utilization <= 0.70}] [format "utilization %.1f%% (70%% at most after placement)" [expr {100 * $utilization}]]
+set band [expr {$band_area / ($core_width * $band_depth)}]
+result [expr {$band <= 0.65}] [format "port band, %.0f um deep, at %.1f%% (65%% at most)" $band_depth [expr {100 * $band}]]
+
+# Macros
+# 13 fixed macros flush with the north edge; from the west one facing west, then pairs whose
+# pin edges face each other (MY then R0), backs abutting.
+result [expr {[llength $macros] == 13}] "[llength $macros] register file macros (13)"
+set macros [lsort -real -index 0 [lmap inst $macros {list [microns [[$inst getBBox] xMin]] $inst}]]
+set expected R0
+set previous_east ""
+set flush 1
+set fixed 1
+set facing 1
+foreach entry $macros {
+  lassign $entry west inst
+  set box [$inst getBBox]
+  if {$core_ury - [microns [$box yMax]] > 0.05 || [microns [$box yMax]] > $core_ury} {
+    set flush 0
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    set fixed 0
+  }
+  set orient [$inst getOrient]
+  if {$orient ne $expected} {
+    set facing 0
+  }
+  if {$previous_east ne ""} {
+    set gap [expr {$west - $previous_east}]
+    if {($orient eq "R0" && $gap < 8.0) || ($orient eq "MY" && abs($gap) > 0.06)} {
+      set facing 0
+    }
+  }
+  set expected [expr {$orient eq "R0" ? "MY" : "R0"}]
+  set previous_east [microns [$box xMax]]
+}
+result $flush "macros flush with the north edge of the core"
+result $fixed "macros fixed"
+result $facing "macros in mirrored pairs, pin edges facing across channels of 8 um or more"
+
+# Keep-outs
+set halo 1.0
+set intruders 0
+foreach entry $macros {
+  set box [[lindex $entry 1] getBBox]
+  set x1 [expr {[microns [$box xMin]] - $halo}]
+  set y1 [expr {[microns [$box yMin]] - $halo}]
+  set x2 [expr {[microns [$box xMax]] + $halo}]
+  set y2 [expr {[microns [$box yMax]] + $halo}]
+  foreach inst $cells {
+    set cell [$inst getBBox]
+    if {[microns [$cell xMax]] > $x1 && [microns [$cell xMin]] < $x2 &&
+        [microns [$cell yMax]] > $y1 && [microns [$cell yMin]] < $y2} {
+      incr intruders
+    }
+  }
+}
+result [expr {$intruders == 0}] "$intruders cells within $halo um of a macro"
+
+# Pins
+set macro_west [lindex $macros 0 0]
+foreach edge {south north} {
+  set wrong 0
+  set order 1
+  set layers 1
+  set last -1.0
+  foreach name $pin_order($edge) {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      incr wrong
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$layer ni {M3 M5 M7}} {
+      set layers 0
+    }
+    if {($edge eq "south" && $y > 0.5) || ($edge eq "north" && ($y < $die_height - 0.5 || $x > $macro_west))} {
+      incr wrong
+    }
+    if {$x <= $last} {
+      set order 0
+    }
+    set last $x
+  }
+  result [expr {$wrong == 0}] "[llength $pin_order($edge)] pins on the $edge edge, $wrong misplaced"
+  result $order "$edge pins in the order of the pin order file, west to east"
+  result $layers "$edge pins on M3, M5 and M7"
+}
+
+# Routing layers
+# Signals stay on M7 and below: the flow's setting, every pin and every signal wire.
+set top_signal [lindex [split $signal_layers -] 1]
+result [expr {$top_signal in {M2 M3 M4 M5 M6 M7}}] "signal layers of the flow $signal_layers"
+set high 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[[$shape getTechLayer] getName] in {M8 M9}} {
+        incr high
+      }
+    }
+  }
+}
+result [expr {$high == 0}] "$high signal wire shapes on M8 or M9"
+
+# Scan chains
+# Each chain runs from scan_in to scan_out of its number; lengths lie within 2% of each other,
+# every scan flop is on a chain, and a lockup latch stands wherever the branch changes.
+# The next chain element that a net reaches: a scan flop's SI, a lockup latch's D or the chain's
+# scan output, through any buffers and inverters that repair put on the way.
+proc chain_load {net output} {
+  global block scan_flop
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      if {[$block findBTerm $output] in [$net getBTerms]} {
+        return end
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {($pin eq "SI" && [regexp $scan_flop $master]) || ($pin eq "D" && [regexp {^DLL} $master])} {
+          return $iterm
+        }
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          lappend further [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $further
+  }
+  return ""
+}
+
+set chained 0
+set lengths {}
+set open_chains 0
+set bare_crossings 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set branch ""
+  set latched 0
+  set ended 0
+  for {set step 0} {$step < 20000 && $net ne "NULL"} {incr step} {
+    set found [chain_load $net "scan_out\[$chain\]"]
+    if {$found eq "end"} {
+      set ended 1
+      break
+    }
+    if {$found eq ""} {
+      break
+    }
+    set inst [$found getInst]
+    if {[$found getMTerm] ne "NULL" && [[$found getMTerm] getName] eq "SI"} {
+      set next [[$inst findITerm QN] getNet]
+      set here [list [clock_root [[$inst findITerm CLK] getNet]] [boundary_cell $inst]]
+      if {$branch ne "" && $here ne $branch && !$latched} {
+        incr bare_crossings
+      }
+      set branch $here
+      set latched 0
+      incr length
+    } else {
+      set next [[$inst findITerm Q] getNet]
+      set latched 1
+    }
+    set net $next
+  }
+  if {!$ended} {
+    incr open_chains
+  }
+  lappend lengths $length
+  incr chained $length
+}
+set scan_flops 0
+foreach inst $cells {
+  if {[regexp $scan_flop [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+result [expr {$open_chains == 0}] "$scan_chains chains from scan_in to scan_out, $open_chains open"
+result [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+result [expr {$shortest > 0 && $longest <= 1.02 * $shortest}] "chains of $shortest to $longest flops (within 2%)"
+result [expr {$bare_crossings == 0}] "$bare_crossings branch crossings without a lockup latch"
+
+close $report
+if {$failures} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
