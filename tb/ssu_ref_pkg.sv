@@ -144,12 +144,15 @@ package ssu_ref_pkg;
   endclass
 
   // Page map of the DTLB model. With synonyms on, pages that differ only in
-  // SYNONYM_BIT share one physical page.
+  // SYNONYM_BIT share one physical page. A test can pin a page to a PPN of
+  // its choice.
   class page_map;
     bit synonyms = 0;
+    bit [31:0] pinned [bit [35:0]];
 
     function bit [31:0] ppn(bit [35:0] vpn);
       bit [35:0] folded;
+      if (pinned.exists(vpn)) return pinned[vpn];
       folded = vpn;
       if (synonyms) folded[SYNONYM_BIT] = 1'b0;
       return folded[31:0] ^ {folded[35:32], 28'h0} ^ 32'h0A5A_5000;
@@ -194,6 +197,7 @@ package ssu_ref_pkg;
     int first_live_id = 0;
     int low_pending_id = 0;
     int max_id_written = -1;
+    int settled_id = -1;
     int pending_bytes = 0;
 
     bit check_order = 1;
@@ -397,13 +401,14 @@ package ssu_ref_pkg;
       // and no line of a younger store seen either
       id = (max_id_written > first_live_id) ? max_id_written : first_live_id;
       if (id < next_id && store_kind[id] == STORE_ACTIVE && store_unseen[id].lines.size() == 0) id++;
+      if (id <= settled_id) id = settled_id + 1;
       for (; id < next_id; id++) begin
         if (store_kind[id] != STORE_ACTIVE) continue;
         if (store_serial[id] < serial) may = 1;
         break;
       end
       for (id = next_id - 1; id >= first_live_id && store_edge[id] >= at_edge - 64; id--)
-        if (store_kind[id] == STORE_EMPTY && store_serial[id] < serial && id > max_id_written) may = 1;
+        if (store_kind[id] == STORE_EMPTY && store_serial[id] < serial && id > max_id_written && id > settled_id) may = 1;
 
       may = may | must;
     endfunction
@@ -418,6 +423,12 @@ package ssu_ref_pkg;
       max_id_written = next_id - 1;
       pending_bytes = 0;
       model_memory = l1_memory;
+    endfunction
+
+    // Called by a test that has kept the unit idle long enough for every
+    // accepted micro-op to have written all of its lines
+    function void settle();
+      settled_id = next_id - 1;
     endfunction
 
     // Age of the oldest store with bytes not yet at the L1

@@ -129,6 +129,7 @@ module ssu_tb;
   localparam bit [47:0] REGION_B = 48'h0000_7000_0000;
   localparam bit [47:0] REGION_C = 48'h0000_9000_0000;
   localparam bit [47:0] REGION_FAR = 48'h0000_B000_0000;
+  localparam bit [47:0] REGION_PINNED = 48'h0000_D000_0000;
 
   ssu_model model;
   int errors = 0;
@@ -282,6 +283,90 @@ module ssu_tb;
       set_element(op, random_below(8), line_address(region, page, line) + 48'(4 * random_below(16)));
       synonym_page = page + (1 << SYNONYM_BIT);
       set_element(op, 8 + random_below(8), line_address(region, synonym_page, line) + 48'(4 * random_below(16)));
+      return op;
+    endfunction
+
+    function void shuffle(ref int order [$], input int count);
+      int other;
+      int swap;
+      order.delete();
+      for (int i = 0; i < count; i++) order.push_back(i);
+      for (int i = count - 1; i > 0; i--) begin
+        other = random_below(i + 1);
+        swap = order[i];
+        order[i] = order[other];
+        order[other] = swap;
+      end
+    endfunction
+
+    // Words on `lines` virtual lines, the last of them a synonym of the first
+    function micro_op synonym_group_op(int lines);
+      micro_op op;
+      bit [47:0] line_va [$];
+      bit [47:0] candidate;
+      int order [$];
+      bit seen;
+      op = random_fields();
+      op.width = 2'd2;
+      op.mask = 16'h0000;
+      op.base = region;
+      while (line_va.size() < lines - 1) begin
+        candidate = line_address(region, random_below(pages), random_below(64));
+        seen = 0;
+        foreach (line_va[i]) if (line_va[i] == candidate) seen = 1;
+        if (!seen) line_va.push_back(candidate);
+      end
+      line_va.push_back(line_va[0] + (48'h1 << (12 + SYNONYM_BIT)));
+      shuffle(order, 16);
+      for (int i = 0; i < 16; i++)
+        set_element(op, order[i], line_va[(i < lines) ? i : random_below(lines)] + 48'(4 * random_below(16)));
+      return op;
+    endfunction
+
+    // The 16 slots in eight pairs, by one round of a round-robin. The lower
+    // slot of a pair writes a byte in a word of low_va and the higher slot
+    // the same byte of the word with word_flip applied, in high_va. Lower
+    // slots take the words whose word_flip bits equal low_value.
+    function micro_op paired_op(int round, bit [47:0] low_va, bit [47:0] high_va, bit [3:0] word_flip, bit low_value);
+      micro_op op;
+      int order [$];
+      int words [$];
+      int first;
+      int second;
+      int lane;
+      op = random_fields();
+      op.width = 2'd0;
+      op.mask = 16'h0000;
+      op.base = low_va;
+      shuffle(order, 16);
+      foreach (order[i])
+        if ((4'(order[i]) & word_flip) == (low_value ? word_flip : 4'h0)) words.push_back(order[i]);
+      for (int i = 0; i < 8; i++) begin
+        first = (i == 0) ? 15 : (round + i) % 15;
+        second = (i == 0) ? round : (round + 15 - i) % 15;
+        lane = random_below(4);
+        set_element(op, (first < second) ? first : second, low_va + 48'(4 * words[i] + lane));
+        set_element(op, (first < second) ? second : first, high_va + 48'(4 * (words[i] ^ int'(word_flip)) + lane));
+      end
+      return op;
+    endfunction
+
+    // One word in each granule of a line that the mask selects
+    function micro_op granule_op(bit [47:0] line_va, bit [7:0] granules);
+      micro_op op;
+      int order [$];
+      int used;
+      op = random_fields();
+      op.width = 2'd2;
+      op.mask = 16'h0000;
+      op.base = line_va;
+      shuffle(order, 16);
+      used = 0;
+      for (int g = 0; g < 8; g++) begin
+        if (!granules[g]) continue;
+        set_element(op, order[used], line_va + 48'(8 * g + 4 * random_below(2)));
+        used++;
+      end
       return op;
     endfunction
 
@@ -488,6 +573,7 @@ module ssu_tb;
   // Offsets of single probes swept with the reset threshold, and ring values written
   int sweep_offsets [] = '{0, 3, 8, 16, 30, 50, 70};
   bit [5:0] ring_thresholds [] = '{6'd37, 6'd0, 6'd5, 6'd32, 6'd63};
+  int synonym_group_lines [] = '{4, 12, 5, 13, 6, 14, 7, 15};
 
   // Monitor: runs just before every rising clk edge
   function automatic void strobe();
@@ -1232,9 +1318,82 @@ module ssu_tb;
       ready_low_to = -1;
     endtask
 
+    // Probes against a full buffer held by the L1, on both ports: each
+    // entry's own line by granule, by a younger and an older load, and its
+    // line with one bit flipped. The second fill holds the complement of
+    // every line and granule set, so each tag and granule bit is seen both
+    // ways.
+    task probe_entries();
+      bit [35:0] vpn;
+      bit [37:0] lines [32];
+      bit [7:0] granules [32];
+      bit [37:0] probe_lines [$];
+      bit [7:0] probe_granules [$];
+      int probe_serials [$];
+      int first_id;
+      int younger;
+      int serial;
+      longint start_edge;
+      for (int fill = 0; fill < 2; fill++) begin
+        wait_drained(1500);
+        ready_mode = READY_LOW;
+        vpn = REGION_PINNED[47:12] + 36'(32 * fill);
+        first_id = model.next_id;
+        for (int e = 0; e < 32; e++) begin
+          if (fill == 0) begin
+            lines[e] = {32'(stim.random64()), 6'(stim.random64())};
+            granules[e] = 8'(1 << (e % 8));
+          end else begin
+            lines[e] = ~lines[e];
+            granules[e] = ~granules[e];
+          end
+          model.map.pinned[vpn + 36'(e)] = lines[e][37:6];
+          seq_queue.push_back(stim.granule_op({vpn + 36'(e), lines[e][5:0], 6'h00}, granules[e]));
+        end
+        wait_offers_done(200);
+        wait_cycles(30);
+        model.settle();
+        younger = age_now + 1;
+
+        for (int e = 0; e < 32; e++) begin
+          serial = model.store_serial[first_id + e];
+          probe_lines.delete();
+          probe_granules.delete();
+          probe_serials.delete();
+          for (int g = 0; g < 8; g++) begin
+            if (!granules[e][g]) continue;
+            probe_lines.push_back(lines[e]);
+            probe_granules.push_back(8'(1 << g));
+            probe_serials.push_back(younger);
+          end
+          probe_lines.push_back(lines[e]);
+          probe_granules.push_back(~granules[e]);
+          probe_serials.push_back(younger);
+          probe_lines.push_back(lines[e]);
+          probe_granules.push_back(granules[e]);
+          probe_serials.push_back(serial - 1);
+          for (int b = 0; b < 38; b++) begin
+            probe_lines.push_back(lines[e] ^ (38'h1 << b));
+            probe_granules.push_back(8'hFF);
+            probe_serials.push_back(younger);
+          end
+          start_edge = cycle + 2;
+          foreach (probe_lines[i])
+            for (int p = 0; p < 2; p++)
+              schedule_probe(start_edge + i, p, probe_lines[i], probe_granules[i], probe_serials[i]);
+          wait_cycles(probe_lines.size() + 1);
+        end
+        wait_cycles(8);
+        ready_mode = READY_ALWAYS;
+      end
+      drain_and_check();
+      model.map.pinned.delete();
+    endtask
+
     task test_probes();
       int taken;
       int must_before;
+      int clean_before;
       int serial;
       bit [47:0] line_va;
       bit [37:0] line;
@@ -1311,6 +1470,14 @@ module ssu_tb;
         schedule_probe(cycle + 3, i % 2, random_probe_line(), 8'(stim.random64()), age_now + 1);
         wait_cycles(12);
       end
+
+      must_before = must_checked;
+      clean_before = clean_checked;
+      probe_entries();
+      if (must_checked - must_before < 2 * 32 * 8 || clean_checked - clean_before < 2 * 32 * 2 * 40)
+        fail($sformatf("full buffer probes: %0d checked to replay, %0d checked clean",
+                       must_checked - must_before, clean_checked - clean_before));
+
       if (latency_samples == 0) fail("no isolated probe was measured");
       $display("FIGURE probe_answer_cycles %0d", latency_worst);
       $display("note: %0d answers checked, %0d had to replay, %0d had to be clean, %0d latencies measured",
@@ -1402,11 +1569,20 @@ module ssu_tb;
       probe_pct = 0;
       drain_and_check();
 
-      // BIST with lines buffered
+      // status register left full of ones by a read under WS_MBIST_STATUS
+      wir_load(WS_MBIST_STATUS);
+      wdr_scan(STATUS_LENGTH, 1, {WBR_LENGTH{1'b1}}, shifted);
+      if (shifted[STATUS_LENGTH-1:0] !== {STATUS_LENGTH{1'b1}})
+        fail($sformatf("WS_MBIST_STATUS read 0x%07h after the first BIST, expected all done and pass", shifted[STATUS_LENGTH-1:0]));
+
+      // BIST with lines buffered, its status cleared at the start
       for (int i = 0; i < 10; i++) seq_queue.push_back(stim.small_op(stim.line_address(stim.region, i % 8, stim.random_below(64)), 8, 2));
       wait_offers_done(200);
       wait_cycles(12);
       wir_load(WS_MBIST_RUN);
+      wdr_scan(STATUS_LENGTH, 0, '0, shifted);
+      if (shifted[STATUS_LENGTH-1:0] !== '0)
+        fail($sformatf("status shifted out 0x%07h after the second WS_MBIST_RUN, expected it cleared", shifted[STATUS_LENGTH-1:0]));
       wait_bist("with lines buffered");
       stim.region = REGION_C;
       wir_load(WS_MBIST_STATUS);
@@ -1572,6 +1748,10 @@ module ssu_tb;
       int high;
       int old_before;
       int serial;
+      int first_id;
+      longint taken_edge;
+      bit [47:0] x_va;
+      bit [47:0] y_va;
 
       // reset values
       ring_read(value, capture_ns);
@@ -1633,6 +1813,35 @@ module ssu_tb;
       ring_wait(17);
       ring_read(value, capture_ns);
       if (value.err_dropped !== 16'd5) fail($sformatf("err_dropped reads %0d after five dropped micro-ops", value.err_dropped));
+
+      // ages of micro-ops alone: a store to X, then 64 younger ones that all
+      // merge into the newest entry, line Y. This runs before the first probe
+      // since reset, so no probe age has been seen.
+      ring_write(6'd32, 1, 0);
+      wait_drained(1500);
+      ring_read(value, capture_ns);
+      old_before = value.err_old;
+      x_va = stim.line_address(stim.region, 6, 50);
+      y_va = stim.line_address(stim.region, 7, 51);
+      first_id = model.next_id;
+      seq_queue.push_back(stim.small_op(x_va, 4 * stim.random_below(16), 2));
+      for (int i = 0; i < 64; i++) seq_queue.push_back(stim.small_op(y_va, 4 * stim.random_below(16), 2));
+      taken_edge = -1;
+      for (int i = 0; i < 300 && taken_edge < 0; i++) begin
+        @(posedge clk);
+        if (store_transfer_first.exists(first_id)) begin
+          taken_edge = transfer_last_edge;
+          if (model.next_id - first_id < 65)
+            fail($sformatf("line X sent with %0d younger stores accepted, before it was 64 ages behind", model.next_id - first_id - 1));
+        end
+      end
+      if (taken_edge < 0 || taken_edge - accept_last_edge > 30)
+        fail($sformatf("line X not sent within 30 cycles of becoming old (sent at edge %0d, last store at %0d)", taken_edge, accept_last_edge));
+      wait_drained(1500);
+      ring_wait(17);
+      ring_read(value, capture_ns);
+      if (value.err_old !== 16'(old_before + 1))
+        fail($sformatf("err_old reads %0d, expected %0d after line X became old", value.err_old, old_before + 1));
 
       // entries that become old
       ring_write(6'd32, 1, 0);
@@ -1748,6 +1957,8 @@ module ssu_tb;
         fail($sformatf("err_dropped reads %0d, %0d micro-ops were misaligned", value.err_dropped, dropped_expected));
       if (dropped_expected != 12) fail($sformatf("bench dropped %0d micro-ops, expected 12", dropped_expected));
 
+      line_bit_pairs();
+
       // random mix with malformed micro-ops
       knob_misaligned_pct = 10;
       knob_empty_pct = 10;
@@ -1763,7 +1974,47 @@ module ssu_tb;
         fail($sformatf("err_dropped reads %0d, %0d micro-ops were misaligned", value.err_dropped, dropped_expected));
     endtask
 
+    // Every slot pair of a micro-op on two lines whose addresses differ in
+    // one bit (PPN or address bits 11:6), with the lower slot on either side,
+    // and every pair on one line in words that differ in one bit. Each
+    // micro-op has pages of its own, because a later store to a lost byte
+    // would hide the loss.
+    task line_bit_pairs();
+      bit [35:0] vpn;
+      bit [31:0] ppn;
+      bit [47:0] low_va;
+      bit [47:0] high_va;
+      vpn = REGION_PINNED[47:12];
+      for (int k = 0; k < 42; k++) begin
+        for (int side = 0; side < 2; side++) begin
+          for (int round = 0; round < 15; round++) begin
+            ppn = 32'(stim.random64());
+            if (k < 32) ppn[k] = side[0];
+            model.map.pinned[vpn] = ppn;
+            low_va = {vpn, 12'h000} + 48'(64 * stim.random_below(64));
+            if (k < 32) begin
+              model.map.pinned[vpn + 1] = ppn ^ (32'h1 << k);
+              high_va = low_va + 48'h1000;
+              seq_queue.push_back(stim.paired_op(round, low_va, high_va, 4'h0, 1'b0));
+            end else if (k < 38) begin
+              low_va[k - 26] = side[0];
+              high_va = low_va ^ (48'h40 << (k - 32));
+              seq_queue.push_back(stim.paired_op(round, low_va, high_va, 4'h0, 1'b0));
+            end else begin
+              seq_queue.push_back(stim.paired_op(round, low_va, low_va, 4'(1 << (k - 38)), side[0]));
+            end
+            vpn = vpn + 2;
+          end
+        end
+      end
+      wait_offers_done(8000);
+      drain_and_check();
+      model.map.pinned.delete();
+    endtask
+
     task test_multiline();
+      int accepted_before;
+
       // sixteen-line micro-ops, then one-line ones
       for (int i = 0; i < 8; i++) seq_queue.push_back(stim.build_op(16, stim.random_below(3), 16));
       for (int i = 0; i < 40; i++) seq_queue.push_back(stim.build_op(1, stim.random_below(4), 0));
@@ -1783,6 +2034,27 @@ module ssu_tb;
         if (accept_wait_max > 400) fail($sformatf("a sixteen-line micro-op waited %0d cycles after the synonyms", accept_wait_max));
         drain_and_check();
       end
+
+      // four to seven and twelve to fifteen counted lines, one of them a
+      // synonym, filling the buffer while the L1 holds off
+      ring_write(6'd32, 1, 0);
+      for (int round = 0; round < 3; round++) begin
+        foreach (synonym_group_lines[i]) seq_queue.push_back(stim.synonym_group_op(synonym_group_lines[i]));
+        ready_low_from = cycle + 4;
+        ready_low_to = cycle + 60;
+        wait_offers_done(1500);
+        wait_drained(1500);
+      end
+
+      // every credit came back, so an empty buffer takes 32 lines
+      ready_mode = READY_LOW;
+      accepted_before = accept_count;
+      for (int i = 0; i < 32; i++) seq_queue.push_back(stim.small_op(stim.line_address(stim.region, i % 8, i / 8), 4 * stim.random_below(16), 2));
+      wait_cycles(100);
+      if (accept_count - accepted_before != 32)
+        fail($sformatf("%0d of 32 one-line stores accepted into an empty buffer while the L1 held off", accept_count - accepted_before));
+      drain_and_check();
+      ring_write(RESET_THRESHOLD, 1, 0);
 
       // random mix with synonyms
       knob_synonym_pct = 20;
@@ -1937,6 +2209,30 @@ module ssu_tb;
       if (taken_edge < 0 || taken_edge - first_probe > 60)
         fail($sformatf("line under a replaying younger load not sent within 60 cycles (edge %0d, first probe %0d)", taken_edge, first_probe));
       wait_cycles(10);
+      drain_and_check();
+
+      // the idle flush, once started, runs until the buffer is empty, also
+      // after a new store is written into it
+      ring_write(6'd32, 1, 0);
+      wait_drained(1500);
+      ready_mode = READY_LOW;
+      for (int i = 0; i < 10; i++) seq_queue.push_back(stim.small_op(stim.line_address(stim.region, i % 8, 20 + i), 4 * stim.random_below(16), 2));
+      wait_offers_done(100);
+      wait_cycles(80);
+      ready_mode = READY_RANDOM;
+      ready_pct = 30;
+      wait_cycles(12);
+      seq_queue.push_back(stim.small_op(stim.line_address(stim.region, 7, 40), 0, 2));
+      wait_offers_done(100);
+      ready_mode = READY_ALWAYS;
+      taken_edge = -1;
+      for (int i = 0; i < 100 && taken_edge < 0; i++) begin
+        @(posedge clk);
+        if (model.empty()) taken_edge = cycle;
+      end
+      if (taken_edge < 0 || taken_edge - accept_last_edge > 40)
+        fail($sformatf("idle flush: buffer not empty within 40 cycles of a store accepted at edge %0d (empty at %0d)",
+                       accept_last_edge, taken_edge));
       ring_write(RESET_THRESHOLD, 1, 0);
       drain_and_check();
 
