@@ -9,6 +9,7 @@ MATRIX_SLOTS  ?=
 
 FLOW_SCRIPTS  := $(FLOW_DIR)/scripts
 FLOW_SDC      := $(FLOW_DIR)/constraints/ssu.sdc
+FLOW_CORE_SDC := $(FLOW_DIR)/constraints/synthesis.sdc
 FLOW_RTL      := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON   := $(FLOW_SCRIPTS)/common.tcl $(FLOW_SDC)
 FLOW_LOGS     := $(FLOW_BUILD)/logs
@@ -31,6 +32,7 @@ define place_route
 endef
 
 .PHONY: synth floorplan pdn ir-estimate scan-swap global-place scan-stitch place check-floorplan flow-clean
+.PHONY: check-gates check-gates-faults
 .PHONY: flow-stamps
 flow-stamps:
 
@@ -43,13 +45,14 @@ global-place: $(FLOW_BUILD)/5_global_place.odb
 scan-stitch: $(FLOW_BUILD)/6_scan_stitch.odb
 place: $(FLOW_BUILD)/7_place.def
 check-floorplan: $(FLOW_BUILD)/check_floorplan.rpt
+check-gates: $(FLOW_BUILD)/check_gates.rpt
 
 # Synthesis
-$(FLOW_BUILD)/1_synth.inputs: $(FLOW_RTL) $(TOOLS_DIR)/synth.tcl $(FLOW_SDC) flow-stamps
-	$(call content_stamp,$@,$(FLOW_RTL) $(TOOLS_DIR)/synth.tcl $(FLOW_SDC),$(MATRIX_SLOTS) $(shell $(SYNTHESIS_VERSION)))
+$(FLOW_BUILD)/1_synth.inputs: $(FLOW_RTL) $(TOOLS_DIR)/synth.tcl $(FLOW_SDC) $(FLOW_CORE_SDC) flow-stamps
+	$(call content_stamp,$@,$(FLOW_RTL) $(TOOLS_DIR)/synth.tcl $(FLOW_SDC) $(FLOW_CORE_SDC),$(MATRIX_SLOTS) $(shell $(SYNTHESIS_VERSION)))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.inputs
-	SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(FLOW_BUILD) SYNTH_THREADS=4 \
+	SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_CORE_SDC=$(FLOW_CORE_SDC) SYNTH_OUT=$(FLOW_BUILD) SYNTH_THREADS=4 \
 	  $(SYNTHESIS) > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }
 
 # Floorplan
@@ -105,8 +108,49 @@ $(FLOW_BUILD)/7_place.def: $(FLOW_BUILD)/7_place.inputs
 
 $(FLOW_BUILD)/7_place.odb: $(FLOW_BUILD)/7_place.def ;
 
+# Landing gates in every mode: constraints that match nothing, unconstrained endpoints, illegal
+# macros and supplies. The grid check needs legal rows, so the gates read the placed design.
+GATE_MODES  := func shift capture bist serial
+GATE_FAULTS := sdc_unmatched sdc_unconstrained macro_off_grid macro_outside macro_overlap \
+               macro_unfixed supply_pin supply_grid
+
+$(FLOW_BUILD)/check_gates.inputs: $(FLOW_BUILD)/7_place.odb $(FLOW_SCRIPTS)/check_gates.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/check_gates.rpt: $(FLOW_BUILD)/check_gates.inputs
+	@rm -f $@ $(FLOW_BUILD)/reports/check_gates_*.rpt; failed=""; \
+	for mode in $(GATE_MODES); do \
+	  SIGNOFF_MODE=$$mode $(PLACE_ROUTE) $(FLOW_SCRIPTS)/check_gates.tcl > $(FLOW_LOGS)/check_gates_$$mode.log 2>&1 \
+	    || failed="$$failed $$mode"; \
+	  if [ -f $(FLOW_BUILD)/reports/check_gates_$$mode.rpt ]; then grep -v "^PASS" $(FLOW_BUILD)/reports/check_gates_$$mode.rpt; \
+	  else tail -5 $(FLOW_LOGS)/check_gates_$$mode.log; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-gates: failed in$$failed"; exit 1; fi
+	@cat $(foreach mode,$(GATE_MODES),$(FLOW_BUILD)/reports/check_gates_$(mode).rpt) > $@
+	@echo "check-gates: $$(grep -c ^PASS $@) items passed in $(words $(GATE_MODES)) modes"
+
+# Each fault must make the gates fail in some mode.
+check-gates-faults: $(FLOW_BUILD)/7_place.odb
+	@missed=""; \
+	for fault in $(GATE_FAULTS); do \
+	  dir=$(FLOW_BUILD)/gate_faults/$$fault; mkdir -p $$dir/logs; \
+	  GATE_FAULT=$$fault FAULT_BUILD=$$dir $(PLACE_ROUTE) $(FLOW_SCRIPTS)/gate_faults.tcl > $$dir/logs/fault.log 2>&1 \
+	    || { tail -5 $$dir/logs/fault.log; exit 1; }; \
+	  failed=""; \
+	  for mode in $(GATE_MODES); do \
+	    FLOW_BUILD=$$dir FLOW_SDC=$$dir/ssu.sdc SIGNOFF_MODE=$$mode \
+	      $(PLACE_ROUTE) $(FLOW_SCRIPTS)/check_gates.tcl > $$dir/logs/check_gates_$$mode.log 2>&1 || failed="$$failed $$mode"; \
+	  done; \
+	  if [ -n "$$failed" ]; then \
+	    echo "$$fault: gates failed in$$failed"; grep -h -m 2 -A 1 "^FAIL" $$dir/reports/check_gates_*.rpt | head -4; \
+	  else \
+	    echo "$$fault: gates passed"; missed="$$missed $$fault"; \
+	  fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "check-gates-faults: not found:$$missed"; exit 1; fi
+
 # Floorplan and scan targets on the placed design
-$(FLOW_BUILD)/check_floorplan.inputs: $(FLOW_BUILD)/7_place.def $(FLOW_SCRIPTS)/check_floorplan.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_DIR)/pin_order.tcl $(FLOW_COMMON) flow-stamps
+$(FLOW_BUILD)/check_floorplan.inputs: $(FLOW_BUILD)/check_gates.rpt $(FLOW_BUILD)/7_place.def $(FLOW_SCRIPTS)/check_floorplan.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_DIR)/pin_order.tcl $(FLOW_COMMON) flow-stamps
 	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
 
 $(FLOW_BUILD)/check_floorplan.rpt: $(FLOW_BUILD)/check_floorplan.inputs

@@ -84,7 +84,13 @@ module ssu_clock_mux (
     .gated_clk(wrck_gated)
   );
 
-  assign core_clk = clk_gated | wrck_gated;
+  // The legs meet in a kit cell, so that synthesis can name its output as
+  // the core clock and infer clock gates behind it.
+  OR2x2_ASAP7_75t_R u_merge (
+    .A(clk_gated),
+    .B(wrck_gated),
+    .Y(core_clk)
+  );
 
   // Switch status
   // Only one of the three registers changes at a time during a switch, so

@@ -1,0 +1,54 @@
+# Scatter store unit: build, checks and sign-off
+
+TOOLS_DIR := tools
+SIGNOFF   ?= signoff
+CONFIG    := signoff/ssu.toml
+JOBS      ?= 8
+
+include tools/tools.mk
+include tools/checks.mk
+include flow/flow.mk
+-include model/model.mk
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all lint bench function early ci ci-function ci-flow ci-early signoff clean
+
+all: place
+
+# RTL lint, with the kit's sequential cell models for the clock gates
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+             $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD --top-module ssu $(addprefix -v ,$(KIT_CELLS)) \
+	  $(RTL_FILES) sim/fakeregfile_32x46.sv 2>&1 | grep -v "asap7sc7p5t_" | tee build/lint.log
+	! grep -q "%Error" build/lint.log
+
+# Sign-off's function checks on the sources alone
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
+
+early: $(FLOW_BUILD)/6_scan_stitch.def
+	$(SIGNOFF) run $(CONFIG) --early $< -j $(JOBS) --out build/signoff/early
+
+# Landing checks
+ci: ci-function ci-flow equiv ci-early reset-check
+	@echo "CI: every step passed"
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci-function
+
+ci-flow: check-floorplan
+
+ci-early: early
+
+# Whole sign-off, from a clean build
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf build/*
