@@ -41,10 +41,12 @@ set_register_policy keep
 set_keep_registers
 
 # Clock gates
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Gates for fewer than 8 bits cost more clock tree than they save.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
-# Constraints of the functional mode
+# Constraints of the functional mode, and the core clock behind the test clock mux
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc $::env(SYNTH_CORE_SDC)
 
 synthesize
 
