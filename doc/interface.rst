@@ -22,11 +22,31 @@ line is 64 bytes and a line address is physical address bits 43:6 (38 bits).
 A granule is 8 bytes, so a line has eight granules.
 
 Stores and loads share one 8-bit age space (sequence numbers), issued in
-program order and compared modulo 256. Age ``a`` is older than age ``b`` when
-``(b - a) mod 256`` lies in 1 to 127. The unit keeps the newest age seen at
-the ``seq_`` and ``probe_`` ports. A buffered line whose oldest store age is
-64 or more behind that newest age is marked old, and an old line counts as
-older than every probe.
+program order. The unit keeps the newest age N seen at the ``seq_`` and
+``probe_`` ports. The age of a micro-op accepted at edge n, or of a probe
+sampled at edge n, counts towards N from cycle n+2.
+
+Ages are compared by their distance behind N in the cycle of the compare. A
+store of age ``a`` is ``(N - a) mod 256`` behind, from 0 to 255. A probe of age
+``b`` is ``(N - b) mod 256`` behind, taken as a signed 8-bit number, so a probe
+ahead of N has a negative distance. A store is older than a probe when it is
+old or when its distance is larger than the probe's. In cycle n+1 a micro-op
+accepted at edge n is not yet part of N, and its distance is taken as signed
+too.
+
+A store becomes old at the end of the first cycle after n+1 in which it is 64
+or more behind N, and stays old until the L1 takes its line. This holds for micro-ops in flight as well as for buffered
+lines, and a line written from an old micro-op is old from the start. A line
+is old when its oldest store is.
+
+For example, take a buffered store of age 0 and a probe of another line with
+age 63, which makes N = 63. A probe of age 130 to the store's bytes then has
+distance -67, while the store's distance is 63, so the store is older and the
+probe replays.
+
+The ages that enter N at one edge must lie within 127 of each other and of N.
+Beyond that the unit can take the wrong age as the newest, and a store that
+is not yet old can wrap around and look younger than it is.
 
 Sequencer port
 --------------
@@ -133,9 +153,10 @@ ordering mode allows it (see `Configuration ring`_). So in the ordered mode
 (the default), the lines reach the L1 in exactly the order of the first
 store of each run of consecutive stores to one line, and each store reaches
 the L1 no earlier than every store older than it. In the relaxed mode a store
-may merge into any older entry of its line that the drain has not yet
-picked, so a newer store can reach the L1 ahead of older stores to other
-lines. Stores to one byte always reach the L1 in age order.
+merges into the newest entry of its line that the drain has not picked, even
+when entries of other lines were allocated after it, so a newer store can
+reach the L1 ahead of older stores to other lines. Stores to one byte always
+reach the L1 in age order.
 
 When lines are sent. Lines are sent while the buffer holds at least
 ``drain_threshold`` entries. They are also sent regardless of the threshold:
@@ -174,7 +195,10 @@ replays when either of these holds:
   known yet; this rule does not look at addresses);
 * a buffered line, from its write into the buffer until the L1 has taken it,
   has the probe's line address, shares a granule with the probe, and holds a
-  store older than the probe, or is old.
+  store older than the probe.
+
+Older is meant as in `Addresses and ages`_, so an old micro-op in flight and
+an old line count as older than every probe.
 
 A line counts as buffered in the cycle of its write and in every cycle until
 the edge at which the L1 takes it, so that no cycle exists in which an
@@ -244,13 +268,19 @@ lines, micro-ops in flight, outstanding probes and the error counters are
 discarded. After ``rst_n`` rises, the core fetches the ring's current
 configuration, and ``seq_ready`` rises once it has it, within 64 ``clk``
 cycles plus 16 ``ring_clk`` cycles, provided the ring is out of reset. The
-first micro-op may then be offered in the first cycle of ``seq_ready``.
+first micro-op may then be offered in the first cycle of ``seq_ready``. A
+configuration update under way when ``rst_n`` falls is still completed on
+the ring side, and the fetch then brings the node's configuration, so the
+core always ends with it.
 
 ``ring_rst_n``. The ring register and the node's configuration return to their
 reset values, and the node sends that configuration to the core as one update,
 once ``ring_rst_n`` has risen again. The core keeps running with its previous
-configuration until then. No configuration is applied because of a ring reset
-before that update, and the error counters in the core are kept.
+configuration until then. An update that was under way when ``ring_rst_n``
+fell may or may not be applied before the defaults. It is applied whole if at
+all, and the defaults always follow as one update. The error counters in the
+core are kept, but the node's copy of them is cleared, so a capture within 16
+``ring_clk`` cycles after ``ring_rst_n`` rises may read zero counts.
 
 ``wrstn``. The wrapper's registers return to their reset values, so the
 instruction becomes ``WS_BYPASS`` and the core clock is taken from ``clk``
@@ -370,7 +400,10 @@ a probe in the cycle the L1 takes the line          replay if older and overlapp
 both probes to one line                             each is answered on its own
 ``rst_n`` during a transfer                         the transfer does not happen: the control outputs are already low
 ``rst_n`` with lines buffered                       the lines are discarded
-``ring_rst_n`` during an update                     the update is abandoned; the defaults are sent as one update
+``ring_rst_n`` during an update                     the update is applied whole or not at all; the defaults follow as one update
+``rst_n`` during an update                          the core ends with the node's configuration
+a probe ahead of the newest age                     every store that is already part of the newest age counts as older
+a micro-op waiting while the ages wrap              old once 64 behind the newest age, and older than every probe from then on
 ``wrstn`` under a functional instruction            no effect on the core
 ``WS_MBIST_RUN`` with lines buffered                the lines are discarded; the core restarts empty
 =================================================== ==================================================================

@@ -179,13 +179,41 @@ and one store held, a younger load to its bytes would replay for ever.
 Ages and probes
 ---------------
 
-Ages are 8-bit and compared modulo 256. Age a is older than age b when
-(b - a) mod 256 lies in 1 to 127. The unit keeps the newest age seen in
-accepted micro-ops and valid probes. An entry whose oldest age falls 64 to 127
-behind it sets its old bit until it is freed. An old entry counts as older
-than every probe, is drained at once and adds one to ``err_old``. Micro-ops in
-flight have no old bit, so the in-flight rule relies on the L1 taking lines
-often enough that no micro-op stays in flight while 128 ages pass.
+Ages are 8-bit. ``ssu_wbuf`` keeps the newest age N in a register, loaded from
+``acc_age`` and the probe ages at the end of the cycle in which they are seen
+(the first cycle in the port registers, and P1). N is therefore a register
+everywhere it is used, and only the micro-op that arrived at the last edge
+(``acc_valid``) can be ahead of it.
+
+We compare ages by their distance behind N in the compare cycle. A store age a
+is (N - a) mod 256 behind, and a probe age b is (N - b) mod 256 behind, taken
+as a signed number. A store is older than the probe when it is old or its
+distance is larger. A plain modulo compare fails when a probe comes far ahead
+of N. A line 63 behind N and a probe 127 ahead of N are 190 apart, which reads
+as the store being the younger one. The micro-op that arrived at the last edge
+has a signed distance as well (``flight_fresh``).
+
+The P1 compare must stay near the 600 ps of the modulo compare, so
+``ssu_probe`` does not subtract twice in series. With an unsigned store
+distance, "larger" is the same as the modulo compare, or the store 128 or
+more behind N, or the probe ahead of N. With a signed one, it is the modulo
+compare when both distances have the same sign and the probe's sign
+otherwise. Each term is one subtract from registers, and ``ssu_wbuf`` hands
+over the 128-or-more bit of each entry (``entry_far``) from the subtract it
+already does for the old bit.
+
+Every entry and every micro-op from C1 to the write stage has a sticky old
+bit, set at an edge where its distance is 64 or more. The micro-op that
+arrived at the last edge is not checked, since its distance is not yet
+meaningful. Each front stage hands its bit on with the micro-op. The conflict
+stage has no bit of its own, so ``ssu_merge`` keeps one for each of its
+registers, following their timing. ``flight_oldest_age`` comes with
+``flight_old``, and an entry allocated from an old line (``mrg_old``) starts
+old. An old entry or micro-op counts as older than every probe. An old entry
+is drained at once and adds one to ``err_old``, counted when it turns old or
+when it is allocated old. Without the bit in flight, a micro-op that waits at
+C1 for credits while ``l1_ready`` is low could fall 256 ages behind and look
+younger than the probes.
 
 A probe is taken into the port registers at the end of P0. In P1 both probes
 are compared with all 32 tags (line, granule overlap, and age or old bit) and
@@ -238,8 +266,11 @@ isolates, with or without a clock, so no transfer is taken from that moment.
 Note that under ``WS_EXTEST`` they show their cells only while ``rst_n`` is
 high.
 
-Crossings use request and acknowledge handshakes that return to idle on a
-reset of either side, so a reset never creates a transfer.
+Crossings use four-phase request and acknowledge handshakes. A reset drops
+the request of its own side but never touches an acknowledge or the data. The
+acknowledge follows its request through any reset, so a handshake under way
+always finishes, and a reset never creates a transfer or changes data that
+the other side may be sampling.
 
 ====================== ================ ======================================
 crossing               direction        method
@@ -257,11 +288,24 @@ BIST done and pass     core to ``wrck`` synchronizers, done raised 32 cycles
                                         after the last compare
 ====================== ================ ======================================
 
-A ring reset alone returns the ring registers to their defaults and, once
-released, sends them as one update. An update that the core has already seen
-is still applied in full before the defaults. After a core reset, ``seq_ready``
-waits for the fetched configuration (``cfg_valid``). Done is delayed so that a
-capture never sees done before its pass bit, which crosses separately.
+A ring reset returns the ring registers to their defaults and, once
+released, sends them as one update. The send register is loaded only when an
+update starts and has no reset, because the core may still see the request
+through its synchronizer and sample the data after the ring reset has dropped
+it. So the update under way may or may not be applied, always whole, and the
+defaults follow as one update.
+
+The core's acknowledge register has no reset either. If ``core_reset`` cleared
+it in the middle of a handshake, the ring could see the acknowledge rise and
+fall and start its next update while the core still saw the old request. The
+core would then take the old data again and acknowledge, and the ring would
+take that for the acknowledge of the new update, which the core never
+applies. With the acknowledge kept, the handshake finishes during the reset
+without the core applying the data, and after the reset the core fetches the
+configuration as usual.
+``seq_ready`` waits for the fetched configuration (``cfg_valid``). Done is
+delayed so that a capture never sees done before its pass bit, which crosses
+separately.
 
 Test
 ----
@@ -484,7 +528,9 @@ signal                     meaning
 ``clk``                    core clock after ``ssu_clock_mux``
 ``core_reset``             synchronous core reset, high for at least two cycles;
                            every core register except the port data registers
-                           takes its reset value at an edge where it is high
+                           and the acknowledge and data registers of the ring
+                           handshakes takes its reset value at an edge where it
+                           is high
 ``port_enable``            low while the ``rst_n`` pin is low (asserted at once,
                            released through a synchronizer) or the wrapper
                            isolates; ANDed onto the four control outputs
@@ -528,6 +574,7 @@ signal                     bits  meaning
 ========================== ===== ====================================================
 ``xlt_valid``              1     a translated micro-op is present (one cycle only)
 ``xlt_age``                8     its age
+``xlt_old``                1     its old bit, as of the cycle before
 ``xlt_lines``              5     lines counted at C1 (1 to 16)
 ``xlt_active``             16    active slots after the width rules
 ``xlt_size``               2     bytes a slot writes: 0 one, 1 two, 2 four
@@ -564,6 +611,10 @@ signal                     bits  meaning
                                  counting the cycle in which its last line sits
                                  in the ``mrg_`` registers
 ``flight_oldest_age``      8     age of the oldest such micro-op
+``flight_old``             1     the oldest such micro-op is old
+``flight_fresh``           1     the oldest such micro-op was accepted at the last
+                                 edge, so its age is not yet in ``newest_age``
+``mrg_old``                1     the micro-op of the ``mrg_`` line is old
 ``credit_wait``            1     the second stage waits for write-buffer entries
 ``err_drop_inc``           1     a micro-op was dropped as misaligned
 ========================== ===== ====================================================
@@ -583,6 +634,7 @@ signal                     bits  meaning
 ``credit_free``            1     an entry was freed (one credit)
 ``credit_merge``           1     an offered line merged into an existing entry
                                  (one credit)
+``newest_age``             8     newest age N seen in accepted micro-ops and probes
 ========================== ===== ====================================================
 
 Configuration and counters

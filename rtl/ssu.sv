@@ -266,8 +266,12 @@ module ssu
   logic [SLOTS*6-1:0] xlt_index;
   logic [SLOTS*SLOT_BITS-1:0] xlt_data;
   logic [SLOTS*PPN_BITS-1:0] xlt_ppn;
+  logic xlt_old;
   logic front_busy;
   logic [AGE_BITS-1:0] front_oldest_age;
+  logic front_oldest_old;
+  logic front_oldest_fresh;
+  logic [AGE_BITS-1:0] newest_age;
 
   ssu_agu #(
     .MATRIX_SLOTS(MATRIX_SLOTS)
@@ -281,6 +285,7 @@ module ssu
     .op_mask(op_mask),
     .op_width(op_width),
     .op_age(op_age),
+    .acc_valid(acc_valid),
     .take(take),
     .free_next(free_next),
     .request_next(request_next),
@@ -293,8 +298,10 @@ module ssu
     .credit_merge(credit_merge),
     .credit_synonym(credit_synonym),
     .credit_wait(credit_wait),
+    .newest_age(newest_age),
     .xlt_valid(xlt_valid),
     .xlt_age(xlt_age),
+    .xlt_old(xlt_old),
     .xlt_lines(xlt_lines),
     .xlt_active(xlt_active),
     .xlt_size(xlt_size),
@@ -302,7 +309,9 @@ module ssu
     .xlt_index(xlt_index),
     .xlt_data(xlt_data),
     .front_busy(front_busy),
-    .front_oldest_age(front_oldest_age)
+    .front_oldest_age(front_oldest_age),
+    .front_oldest_old(front_oldest_old),
+    .front_oldest_fresh(front_oldest_fresh)
   );
 
   // DTLB port
@@ -377,12 +386,20 @@ module ssu
   logic [LINE_BYTES*8-1:0] mrg_data;
   logic [LINE_BYTES-1:0] mrg_bytes;
   logic [AGE_BITS-1:0] mrg_age;
+  logic mrg_old;
   logic merge_flight;
   logic [AGE_BITS-1:0] merge_flight_age;
+  logic merge_flight_old;
 
-  ssu_merge u_merge (
+  ssu_merge #(
+    .MATRIX_SLOTS(MATRIX_SLOTS)
+  ) u_merge (
     .clk(core_clk),
     .core_reset(core_reset),
+    .xlt_valid(xlt_valid),
+    .xlt_age(xlt_age),
+    .xlt_old(xlt_old),
+    .newest_age(newest_age),
     .cfl_valid(cfl_valid),
     .cfl_age(cfl_age),
     .cfl_lines(cfl_lines),
@@ -399,18 +416,24 @@ module ssu
     .mrg_data(mrg_data),
     .mrg_bytes(mrg_bytes),
     .mrg_age(mrg_age),
+    .mrg_old(mrg_old),
     .credit_synonym(credit_synonym),
     .merge_flight(merge_flight),
-    .merge_flight_age(merge_flight_age)
+    .merge_flight_age(merge_flight_age),
+    .merge_flight_old(merge_flight_old)
   );
 
   // Micro-ops in flight
   // Stages are in age order and the merge side holds the older ones.
   logic flight_any;
   logic [AGE_BITS-1:0] flight_oldest_age;
+  logic flight_old;
+  logic flight_fresh;
 
   assign flight_any = merge_flight || front_busy;
   assign flight_oldest_age = merge_flight ? merge_flight_age : front_oldest_age;
+  assign flight_old = merge_flight ? merge_flight_old : front_oldest_old;
+  assign flight_fresh = !merge_flight && front_oldest_fresh;
 
   // Memory BIST
   logic bist_sel;
@@ -450,6 +473,7 @@ module ssu
   logic [31:0] entry_old;
   logic [32*LINE_BITS-1:0] entry_line;
   logic [32*AGE_BITS-1:0] entry_age;
+  logic [31:0] entry_far;
   logic [32*8-1:0] entry_granule;
   logic pick;
   logic free;
@@ -474,10 +498,12 @@ module ssu
     .mrg_data(mrg_data),
     .mrg_bytes(mrg_bytes),
     .mrg_age(mrg_age),
+    .mrg_old(mrg_old),
     .acc_valid(acc_valid),
     .acc_age(acc_age),
     .credit_merge(credit_merge),
     .err_old_inc(err_old_inc),
+    .newest_age(newest_age),
     .probe_sample_valid(probe_sample_valid),
     .probe_sample_age(probe_sample_age),
     .probe_hit(probe_hit),
@@ -485,6 +511,7 @@ module ssu
     .entry_old(entry_old),
     .entry_line(entry_line),
     .entry_age(entry_age),
+    .entry_far(entry_far),
     .entry_granule(entry_granule),
     .pick(pick),
     .free(free),
@@ -558,13 +585,18 @@ module ssu
     .entry_old(entry_old),
     .entry_line(entry_line),
     .entry_age(entry_age),
+    .entry_far(entry_far),
     .entry_granule(entry_granule),
+    .newest_age(newest_age),
     .mrg_valid(mrg_valid),
     .mrg_line(mrg_line),
     .mrg_bytes(mrg_bytes),
     .mrg_age(mrg_age),
+    .mrg_old(mrg_old),
     .flight_any(flight_any),
     .flight_oldest_age(flight_oldest_age),
+    .flight_old(flight_old),
+    .flight_fresh(flight_fresh),
     .probe_hit(probe_hit),
     .probe_sample_valid(probe_sample_valid),
     .probe_sample_age(probe_sample_age),

@@ -24,6 +24,7 @@ module ssu_agu
   input  logic [SLOTS-1:0] op_mask,
   input  logic [1:0] op_width,
   input  logic [AGE_BITS-1:0] op_age,
+  input  logic acc_valid,
   output logic take,
   output logic free_next,
 
@@ -41,9 +42,13 @@ module ssu_agu
   input  logic credit_synonym,
   output logic credit_wait,
 
+  // Newest age from the write buffer
+  input  logic [AGE_BITS-1:0] newest_age,
+
   // Translation to conflict matrix
   output logic xlt_valid,
   output logic [AGE_BITS-1:0] xlt_age,
+  output logic xlt_old,
   output logic [4:0] xlt_lines,
   output logic [SLOTS-1:0] xlt_active,
   output logic [1:0] xlt_size,
@@ -53,12 +58,21 @@ module ssu_agu
 
   // Micro-ops held in these stages
   output logic front_busy,
-  output logic [AGE_BITS-1:0] front_oldest_age
+  output logic [AGE_BITS-1:0] front_oldest_age,
+  output logic front_oldest_old,
+  output logic front_oldest_fresh
 );
 
   localparam int PASSES = (SLOTS + MATRIX_SLOTS - 1) / MATRIX_SLOTS;
   localparam int LOW_BITS = 12;
   localparam int KEY_BITS = 30;
+
+  // 64 or more behind the newest age
+  function automatic logic aged(input logic [AGE_BITS-1:0] age, input logic [AGE_BITS-1:0] newest);
+    logic [AGE_BITS-1:0] distance;
+    distance = newest - age;
+    return distance >= AGE_BITS'(64);
+  endfunction
 
   // Slot addresses
   // Under width 3 an odd slot is the high word of its pair. It adds the even
@@ -297,22 +311,72 @@ module ssu_agu
 
   assign answer_due = wait2_valid;
 
+  // Old flags
+  // Each stage carries a sticky old bit, set like an entry's. A stage's flag
+  // holds the aging of the cycles before this one, and the next stage loads
+  // it together with this cycle's check. A micro-op that arrived at the last
+  // edge is skipped, because its age is not yet in newest_age and could be
+  // ahead of it.
+  logic op_old;
+  logic held_old;
+  logic wait1_old;
+  logic wait2_old;
+  logic op_old_next;
+  logic held_old_next;
+  logic wait1_old_next;
+  logic wait2_old_next;
+
+  assign op_old_next = op_old || (!acc_valid && aged(op_age, newest_age));
+  assign held_old_next = held_old || aged(held_age, newest_age);
+  assign wait1_old_next = wait1_old || aged(wait1_age, newest_age);
+  assign wait2_old_next = wait2_old || aged(wait2_age, newest_age);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      op_old <= 1'b0;
+      held_old <= 1'b0;
+      wait1_old <= 1'b0;
+      wait2_old <= 1'b0;
+      xlt_old <= 1'b0;
+    end else begin
+      op_old <= op_valid && !take && op_old_next;
+      held_old <= take ? op_old_next : held_old_next;
+      if (request) begin
+        wait1_old <= held_old_next;
+      end
+      if (wait1_valid) begin
+        wait2_old <= wait1_old_next;
+      end
+      if (wait2_valid) begin
+        xlt_old <= wait2_old_next;
+      end
+    end
+  end
+
   // In flight
   // Stages are in age order, so the oldest is the one furthest down.
   assign front_busy = op_valid || held || wait1_valid || wait2_valid || xlt_valid;
 
   always_comb begin
-    if (xlt_valid)
+    if (xlt_valid) begin
       front_oldest_age = xlt_age;
-    else if (wait2_valid)
+      front_oldest_old = xlt_old;
+    end else if (wait2_valid) begin
       front_oldest_age = wait2_age;
-    else if (wait1_valid)
+      front_oldest_old = wait2_old;
+    end else if (wait1_valid) begin
       front_oldest_age = wait1_age;
-    else if (held)
+      front_oldest_old = wait1_old;
+    end else if (held) begin
       front_oldest_age = held_age;
-    else
+      front_oldest_old = held_old;
+    end else begin
       front_oldest_age = op_age;
+      front_oldest_old = op_old;
+    end
   end
+
+  assign front_oldest_fresh = acc_valid && !(xlt_valid || wait2_valid || wait1_valid || held);
 
 `ifndef SYNTHESIS
   // Checks

@@ -7,9 +7,16 @@
 // had its counted cycles, so the stage needs no cycle counter.
 module ssu_merge
   import ssu_pkg::SLOTS, ssu_pkg::SLOT_BITS, ssu_pkg::AGE_BITS, ssu_pkg::LINE_BITS, ssu_pkg::LINE_BYTES;
-(
+#(
+  parameter int MATRIX_SLOTS = ssu_pkg::MATRIX_SLOTS
+) (
   input  logic                                 clk,
   input  logic                                 core_reset,
+
+  input  logic                                 xlt_valid,
+  input  logic [AGE_BITS-1:0]                  xlt_age,
+  input  logic                                 xlt_old,
+  input  logic [AGE_BITS-1:0]                  newest_age,
 
   input  logic                                 cfl_valid,
   input  logic [AGE_BITS-1:0]                  cfl_age,
@@ -28,10 +35,20 @@ module ssu_merge
   output logic [LINE_BYTES*8-1:0]              mrg_data,
   output logic [LINE_BYTES-1:0]                mrg_bytes,
   output logic [AGE_BITS-1:0]                  mrg_age,
+  output logic                                 mrg_old,
   output logic                                 credit_synonym,
   output logic                                 merge_flight,
-  output logic [AGE_BITS-1:0]                  merge_flight_age
+  output logic [AGE_BITS-1:0]                  merge_flight_age,
+  output logic                                 merge_flight_old
 );
+
+  localparam int PASSES = (SLOTS + MATRIX_SLOTS - 1) / MATRIX_SLOTS;
+
+  function automatic logic aged(input logic [AGE_BITS-1:0] age, input logic [AGE_BITS-1:0] newest);
+    logic [AGE_BITS-1:0] distance;
+    distance = newest - age;
+    return distance >= AGE_BITS'(64);
+  endfunction
 
   function automatic int pair_index(int low, int high);
     return low * (SLOTS - 1) - low * (low - 1) / 2 + high - low - 1;
@@ -139,6 +156,40 @@ module ssu_merge
     mrg_age <= cfl_age;
   end
 
+  // Old flags
+  // The conflict stage carries no flag, so these registers follow its timing.
+  // The held copy loads with a translated micro-op and the working copy with
+  // the last pass, and the working copy keeps aging for all its cycles.
+  logic xlt_old_next;
+  logic hold_old;
+  logic hold_old_next;
+  logic cfl_old;
+  logic cfl_old_next;
+
+  assign xlt_old_next = xlt_old || aged(xlt_age, newest_age);
+  assign hold_old_next = hold_old || aged(cfl_hold_age, newest_age);
+  assign cfl_old_next = cfl_old || aged(cfl_age, newest_age);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      hold_old <= 1'b0;
+      cfl_old <= 1'b0;
+      mrg_old <= 1'b0;
+    end else begin
+      if (PASSES > 1 && xlt_valid) begin
+        hold_old <= xlt_old_next;
+      end
+      if (PASSES == 1 && xlt_valid) begin
+        cfl_old <= xlt_old_next;
+      end else if (PASSES > 1 && cfl_hold) begin
+        cfl_old <= hold_old_next;
+      end else begin
+        cfl_old <= cfl_old_next;
+      end
+      mrg_old <= cfl_old_next;
+    end
+  end
+
   // In flight
   // A micro-op counts from the cycle after translation until its last line
   // sits in the mrg_ registers. The one in the merged line is always the
@@ -148,10 +199,13 @@ module ssu_merge
   always_comb begin
     if (mrg_valid) begin
       merge_flight_age = mrg_age;
+      merge_flight_old = mrg_old;
     end else if (cfl_valid) begin
       merge_flight_age = cfl_age;
+      merge_flight_old = cfl_old;
     end else begin
       merge_flight_age = cfl_hold_age;
+      merge_flight_old = hold_old;
     end
   end
 

@@ -1,6 +1,7 @@
 // Load probe compare. Each probe is compared in the cycle after its port
 // registers against every buffered entry (line, granule overlap, older age or
 // old bit), the line in the merge registers and the micro-ops still in flight.
+// Ages are compared by their distance behind the newest age of that cycle.
 // The hits are reduced in the next cycle, and the answer leaves the port
 // registers four cycles after the probe was sampled.
 module ssu_probe (
@@ -19,13 +20,18 @@ module ssu_probe (
   input  logic [31:0]   entry_old,
   input  logic [1215:0] entry_line,
   input  logic [255:0]  entry_age,
+  input  logic [31:0]   entry_far,
   input  logic [255:0]  entry_granule,
+  input  logic [7:0]    newest_age,
   input  logic          mrg_valid,
   input  logic [37:0]   mrg_line,
   input  logic [63:0]   mrg_bytes,
   input  logic [7:0]    mrg_age,
+  input  logic          mrg_old,
   input  logic          flight_any,
   input  logic [7:0]    flight_oldest_age,
+  input  logic          flight_old,
+  input  logic          flight_fresh,
   output logic [31:0]   probe_hit,
   output logic [1:0]    probe_sample_valid,
   output logic [15:0]   probe_sample_age,
@@ -38,11 +44,16 @@ module ssu_probe (
   output logic          wbr_so
 );
 
-  // a is older than b
-  function automatic logic older(input logic [7:0] a, input logic [7:0] b);
-    logic [7:0] distance;
-    distance = b - a;
-    return distance != 8'd0 && !distance[7];
+  // (b - a) mod 256 in 1 to 127
+  function automatic logic precedes(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] difference;
+    difference = b - a;
+    return difference != 8'd0 && !difference[7];
+  endfunction
+
+  // 128 or more behind the newest age
+  function automatic logic far(input logic [7:0] age, input logic [7:0] newest);
+    return 8'(newest - age) >= 8'd128;
   endfunction
 
   logic [1:0]  sample_valid;
@@ -74,9 +85,22 @@ module ssu_probe (
   end
 
   // Compare
+  // A store is older than a probe when it is old or lies further behind the
+  // newest age, with the probe's distance signed. We compute the same thing
+  // as the modulo compare, or the store 128 or more behind, or the probe
+  // ahead, so each term is one subtract from registers. A micro-op accepted
+  // at the last edge is not yet in the newest age and has a signed distance
+  // too, so for it the modulo compare decides only when the signs agree.
   logic [1:0][31:0] hit;
   logic [1:0]       side_hit;
   logic [7:0]       mrg_granule;
+  logic [1:0]       probe_ahead;
+  logic             mrg_far;
+  logic             flight_far;
+  logic [1:0]       flight_older;
+
+  assign mrg_far = far(mrg_age, newest_age);
+  assign flight_far = far(flight_oldest_age, newest_age);
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
@@ -86,17 +110,26 @@ module ssu_probe (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      probe_ahead[p] = far(sample_age[8*p +: 8], newest_age);
       for (int e = 0; e < 32; e++) begin
         hit[p][e] = sample_valid[p] && entry_valid[e]
                     && entry_line[38*e +: 38] == sample_line[38*p +: 38]
                     && |(entry_granule[8*e +: 8] & sample_granule[8*p +: 8])
-                    && (entry_old[e] || older(entry_age[8*e +: 8], sample_age[8*p +: 8]));
+                    && (entry_old[e] || entry_far[e] || probe_ahead[p]
+                        || precedes(entry_age[8*e +: 8], sample_age[8*p +: 8]));
+      end
+      if (flight_fresh && flight_far != probe_ahead[p]) begin
+        flight_older[p] = probe_ahead[p];
+      end else begin
+        flight_older[p] = (!flight_fresh && (flight_far || probe_ahead[p]))
+                          || precedes(flight_oldest_age, sample_age[8*p +: 8]);
       end
       side_hit[p] = sample_valid[p]
-                    && ((flight_any && older(flight_oldest_age, sample_age[8*p +: 8]))
+                    && ((flight_any && (flight_old || flight_older[p]))
                         || (mrg_valid && mrg_line == sample_line[38*p +: 38]
                             && |(mrg_granule & sample_granule[8*p +: 8])
-                            && older(mrg_age, sample_age[8*p +: 8])));
+                            && (mrg_old || mrg_far || probe_ahead[p]
+                                || precedes(mrg_age, sample_age[8*p +: 8]))));
     end
   end
 

@@ -165,6 +165,8 @@ module ssu_ring (
     end
   end
 
+  // The send register has no reset. A ring reset drops down_req while the
+  // core may still be sampling these through its synchronizer.
   always_ff @(posedge ring_clk) begin
     if (down_start) begin
       down_threshold <= node_threshold;
@@ -179,9 +181,8 @@ module ssu_ring (
   end
 
   // Snapshot handshake, ring side
-  // The snapshot stops during a ring reset and the copy keeps its value, so a
-  // capture in the first four cycles after the reset shows the last copy
-  // taken before it.
+  // The snapshot stops during a ring reset and the copy is cleared, so a
+  // capture in the first few cycles after the reset reads zero counts.
   logic [15:0] snapshot_dropped;
   logic [15:0] snapshot_old;
 
@@ -194,13 +195,19 @@ module ssu_ring (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (snapshot_req && snapshot_ack_sync) begin
+    if (ring_reset) begin
+      copy_dropped <= '0;
+      copy_old <= '0;
+    end else if (snapshot_req && snapshot_ack_sync) begin
       copy_dropped <= snapshot_dropped;
       copy_old <= snapshot_old;
     end
   end
 
   // Down handshake, core side
+  // The acknowledge has no core reset, so a handshake under way always
+  // finishes. An update that arrives during the reset is acknowledged but
+  // not applied, and the fetch after the reset brings the configuration.
   logic apply;
 
   always_ff @(posedge clk) begin

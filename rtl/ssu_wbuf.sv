@@ -16,10 +16,12 @@ module ssu_wbuf (
   input  logic [511:0]  mrg_data,
   input  logic [63:0]   mrg_bytes,
   input  logic [7:0]    mrg_age,
+  input  logic          mrg_old,
   input  logic          acc_valid,
   input  logic [7:0]    acc_age,
   output logic          credit_merge,
   output logic          err_old_inc,
+  output logic [7:0]    newest_age,
 
   input  logic [1:0]    probe_sample_valid,
   input  logic [15:0]   probe_sample_age,
@@ -28,6 +30,7 @@ module ssu_wbuf (
   output logic [31:0]   entry_old,
   output logic [1215:0] entry_line,
   output logic [255:0]  entry_age,
+  output logic [31:0]   entry_far,
   output logic [255:0]  entry_granule,
 
   input  logic          pick,
@@ -127,7 +130,9 @@ module ssu_wbuf (
   end
 
   // Newest age seen
-  logic [7:0] newest_age;
+  // Accepted and probe ages count from the cycle after acc_valid and the
+  // probe compare. Everything compared against newest_age then starts at a
+  // register.
   logic       newest_known;
   logic [7:0] newest_age_next;
   logic       newest_known_next;
@@ -158,18 +163,28 @@ module ssu_wbuf (
   end
 
   // Entries 64 or more behind
-  logic [31:0] aged;
-  logic [5:0]  aged_count;
-  logic [6:0]  old_pending;
+  // A valid entry was accepted at least two cycles ago, so its age is
+  // already part of newest_age.
+  logic [31:0][7:0] distance;
+  logic [31:0]      aged;
+  logic [7:0]       line_distance;
+  logic             line_old;
+  logic [5:0]       aged_count;
+  logic [6:0]       old_pending;
 
   always_comb begin
     for (int e = 0; e < 32; e++) begin
-      aged[e] = valid[e] && newest_known && 8'(newest_age - age[e]) >= 8'd64;
+      distance[e] = newest_age - age[e];
+      aged[e] = valid[e] && distance[e] >= 8'd64;
+      entry_far[e] = distance[e][7];
     end
   end
 
+  assign line_distance = newest_age - mrg_age;
+  assign line_old = mrg_old || line_distance >= 8'd64;
+
   always_comb begin
-    aged_count = '0;
+    aged_count = 6'(allocate && line_old);
     for (int e = 0; e < 32; e++) begin
       aged_count = aged_count + 6'(aged[e] && !old[e]);
     end
@@ -208,7 +223,7 @@ module ssu_wbuf (
           picked[e] <= 1'b0;
           newest[e] <= 1'b1;
           urgent[e] <= 1'b0;
-          old[e] <= 1'b0;
+          old[e] <= line_old;
         end else begin
           if (free && head == 5'(e)) begin
             valid[e] <= 1'b0;
