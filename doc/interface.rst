@@ -285,11 +285,23 @@ core are kept, but the node's copy of them is cleared, so a capture within 16
 ``wrstn``. The wrapper's registers return to their reset values, so the
 instruction becomes ``WS_BYPASS`` and the core clock is taken from ``clk``
 without any ``wrck`` edge. ``wrstn`` must be asserted at power-up, and may be
-held low in mission mode with ``wrck`` stopped. If the instruction was already
-functional, the core keeps running undisturbed. If it held the core (any
-instruction other than ``WS_BYPASS`` and ``WS_MBIST_STATUS``), the core stays
-in reset until its clock is back on ``clk``, and is then released through its
-own synchronizer as after ``rst_n``.
+held low in mission mode with ``wrck`` stopped. What happens to the core
+depends on the instruction that was loaded:
+
+* ``WS_BYPASS``, ``WS_MBIST_STATUS`` or reserved: the core keeps running
+  undisturbed.
+* ``WS_EXTEST`` or ``WS_INTEST``: the core is in reset until its clock is
+  back on ``clk``, and is then released through its own synchronizer as
+  after ``rst_n``.
+* ``WS_MBIST_RUN`` or ``WS_ISOLATE``: the core, held in reset until then, is
+  released as after ``rst_n``.
+* ``WP_INTEST``: the isolation ends and nothing is reset.
+
+Leaving ``WP_INTEST`` by an update resets nothing either. Scan leaves the
+core, the ring and the macros in arbitrary states, so after ``WP_INTEST``
+``rst_n`` and ``ring_rst_n`` must be asserted before functional use. Note
+that the control outputs follow the scanned state of their registers from
+the end of the isolation until ``rst_n`` falls.
 
 Wrapper
 -------
@@ -334,10 +346,14 @@ code   instruction          data register  effect
 
 Isolated means that ``seq_ready``, ``tlb_req_valid``, ``l1_valid`` and
 ``probe_answer_valid`` are held low. An instruction takes effect at the edge
-of ``wr_update``. When the instruction changes between one that clocks the
-core from ``wrck`` and one that clocks it from ``clk``, both clocks must run
-for at least four of their cycles before the core is used, and the core is
-held in reset until the switch is complete.
+of ``wr_update``. ``WS_EXTEST`` and ``WS_INTEST`` clock the core from
+``wrck``, and every other instruction from ``clk``. When an update moves
+between the two groups, both clocks must keep running from the update edge
+until the switch completes, four ``wrck`` cycles later, and the data register
+must stay idle (``wr_shift`` and ``wr_capture`` low) for those four cycles.
+The first shift or capture cycle thus begins at the fourth rising ``wrck``
+edge after the update edge and is sampled at the fifth. The core is held in
+reset during the switch.
 
 Data registers, with ``wr_select_wir`` low: ``wr_capture`` loads the register
 of the current instruction, and ``wr_shift`` shifts it.
@@ -363,7 +379,9 @@ of the current instruction, and ``wr_shift`` shifts it.
   otherwise holds, with these exceptions on ``wr_capture``: under
   ``WS_EXTEST`` an input cell loads its pin; under ``WS_INTEST`` an output
   cell loads the value that the core would load into it. Under ``WS_EXTEST``
-  output pins show their cells, the four control outputs included. Under
+  output pins show their cells, the four control outputs included, but the
+  control outputs show theirs only while ``rst_n`` is high, because their
+  output AND also takes the synchronized ``rst_n``. Under
   ``WS_INTEST`` input cells drive the core, and the core's other registers
   are clocked by ``wrck``.
 
@@ -371,7 +389,11 @@ Memory BIST. The BIST runs on ``clk`` at full speed. Loading ``WS_MBIST_RUN``
 clears the status and starts a march over all 13 macros at once, through both
 ports, with masked writes. Each macro's done bit rises when its march is over,
 and its pass bit with it when no read miscompared. The march takes under
-2,000 ``clk`` cycles. The functional logic is held in reset and isolated for
+2,000 ``clk`` cycles. Loading ``WS_MBIST_RUN`` while it is already the
+instruction starts nothing and leaves the status as it was, so a new run
+needs another instruction loaded in between. Loading another instruction
+before done is set aborts the march, and the done bits stay clear until the
+next start. The functional logic is held in reset and isolated for
 the whole instruction, so the write buffer is discarded, and after the
 instruction ends the core restarts as after ``rst_n``.
 

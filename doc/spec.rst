@@ -244,21 +244,38 @@ the 1,352 macro inputs.
 ``ssu_clock_mux`` selects ``wrck`` under the two serial instructions and is
 glitch-free. Each clock has an enable register that switches on that clock's
 falling edge, and an enable rises only after the other has fallen, so no
-pulse is clipped whenever the select changes, through ``wrstn`` too. The
-enable registers are reset (to ``clk``) only while both ``rst_n`` and
-``wrstn`` are low, as at power-up.
+pulse is clipped when the select changes. ``rst_n`` does not act on the mux.
+``wrstn`` alone grants ``clk`` at once. It asynchronously sets the ``clk``
+grant and clears the ``wrck`` enable, and the ``wrck`` gate's latch still
+holds a high phase that is under way, so that pulse ends normally. The
+``clk`` enable (``clk_on``) has no reset. It follows the grant through a
+synchronizer on ``clk``, so the ``clk`` leg opens a few ``clk`` cycles after
+``wrstn`` falls, with ``wrck`` stopped or not.
 
 ``rst_n``, ``ring_rst_n`` and ``wrstn`` are each asserted asynchronously and
 released through a two-register synchronizer (``ssu_sync``) in their own
-domain. All other registers take a synchronous reset, so they map to the
+domain. Apart from the synchronizers and the clock mux, the registers on
+``clk`` and ``ring_clk`` take a synchronous reset or none, so they map to the
 kit's scan flops, which have no reset pin. The core reset synchronizer is
-asserted by the ``rst_n`` pin, by ``hold_core``, by the clock mux while it is
-between clocks, by the BIST while it drives the macros, and on leaving
-``WS_INTEST`` or ``WP_INTEST``, whose patterns leave the core in an arbitrary
-state. It releases ``core_reset`` on the core clock once all have gone. A
-wrapper reset during a serial or BIST instruction therefore finishes the
-current pulse, switches back to ``clk`` and only then lets the core out of
-reset.
+asserted by the ``rst_n`` pin, by ``hold_core`` and by the clock mux while it
+is between clocks (``settled`` low), and it releases ``core_reset`` on the
+core clock once all three have gone. What that means
+for each instruction:
+
+* ``WS_EXTEST``, ``WS_MBIST_RUN`` and ``WS_ISOLATE`` hold the core in reset
+  for as long as they are loaded.
+* ``WS_INTEST`` resets the core only through the clock switch, on entry and
+  again on exit. In between the core runs on ``wrck``.
+* ``WP_INTEST`` resets nothing, on entry or on exit.
+* The functional instructions reset nothing.
+
+Scan leaves the core, the ring and the macros in arbitrary states, so after
+``WP_INTEST`` the tester must assert ``rst_n`` and ``ring_rst_n`` before the
+unit is used. A wrapper reset during a serial instruction finishes the
+current ``wrck`` pulse, switches back to ``clk`` and only then lets the core
+out of reset. Under ``WS_MBIST_RUN`` or ``WS_ISOLATE`` it lets the core out
+through its synchronizer as after ``rst_n``, and under ``WP_INTEST`` it only
+ends the isolation.
 
 The four control outputs leave their registers through an AND with
 ``port_enable``, which falls as soon as the ``rst_n`` pin falls or the wrapper
@@ -284,8 +301,8 @@ error counter snapshot both             handshake, counters copied on the
 WIR decodes            ``wrck`` to core synchronizers, except ``isolate`` on
                                         the output ANDs
 BIST start             ``wrck`` to core synchronizer
-BIST done and pass     core to ``wrck`` synchronizers, done raised 32 cycles
-                                        after the last compare
+BIST done and pass     core to ``wrck`` synchronizers, pass set 2 and done 3
+                                        ``clk`` cycles after the last compare
 ====================== ================ ======================================
 
 A ring reset returns the ring registers to their defaults and, once
@@ -310,9 +327,18 @@ separately.
 Test
 ----
 
-Every register on ``clk`` and ``ring_clk`` is a scan flop except the reset
-synchronizers. The ``wrck`` domain (WIR, WBY, BIST status) holds the test
-setup and is not scanned. Clock gates are ICGx1 with the test enable on
+Every register on ``clk`` and ``ring_clk`` is a scan flop except the
+synchronizers and the clock mux. All ``ssu_sync`` instances stay off the
+chains: the reset synchronizers, the ring handshake synchronizers, the mux's
+grant and ``settled`` synchronizers and the BIST start synchronizer. The
+mux's ``clk_on`` register, on the falling edge of ``clk``, stays a plain flop
+too. The first stage of a synchronizer samples another clock domain, so the
+value it captures cannot be predicted and must never reach a chain. The mux
+and the reset synchronizers must hold still while the chains shift, because
+shifting them would switch the core clock or reset the core in the middle
+of a pattern. Every register on ``wrck`` (WIR, WBY, BIST status and its
+synchronizers, and the mux's ``wrck`` side) holds the test setup and is not
+scanned either. Clock gates are ICGx1 with the test enable on
 ``scan_en``. The 32 parallel chains are balanced within 2% and ordered by
 placement, with a DLLx1 lockup latch wherever a chain passes from one clock
 branch or domain to another. In the scan modes the tester pulses ``ring_clk``
@@ -372,13 +398,24 @@ The outline is a 2:1 rectangle at 52% starting utilization, fixed at RTL
 freeze from the measured area, with a core near 197 x 98 um by planning
 estimate. Signals use M1 to M7, and M8 and M9 carry only power.
 
-The 2935 functional pins lie on the south edge in boundary register order, so
-the interfaces run west to east as sequencer, DTLB, L1 and probes, and the
-serial boundary chain runs straight along the edge. They use M3, M5 and M7 at
-about 67 nm a pin, which gives the spans below. Their port registers, wrapper
-hold gates and port buffers sit in a band 16 to 17 um deep along the edge, in
-the same order, at 65% utilization or less. Pipeline and skid registers sit
-north of the band.
+The 2935 functional pins lie on the south edge, the interfaces running west
+to east as sequencer, DTLB, L1 and probes. Inside an interface the pins are
+grouped by slot, byte or probe, so that each group stands above the logic
+that handles it. The sequencer starts with ``seq_valid``, ``seq_ready``,
+``seq_width``, ``seq_age``, ``seq_mask`` and ``seq_base``, and then each slot
+in turn gives its ``seq_index`` bits and then its ``seq_data`` bits. The DTLB does the same
+with ``tlb_req_valid`` and ``tlb_req_mask`` first and then ``tlb_req_vpn`` and
+``tlb_resp_ppn`` slot by slot. The L1 starts with ``l1_valid``, ``l1_ready``
+and ``l1_line``, and then each byte gives its ``l1_mask`` bit and its eight
+``l1_data`` bits. Each probe's pins stand together. Every bus runs from its
+low bit up. The order is kept in ``flow/pin_order.tcl`` and listed in the
+integration notes (section Pins). It is not the boundary register order, so
+the serial boundary chain meets the interfaces in the same order but runs
+back and forth inside each one. The pins use M3, M5 and M7 at about 67 nm a
+pin, which gives the spans below. Their port registers, wrapper hold gates
+and port buffers sit beneath them in a band 16 to 17 um deep along the edge,
+at 65% utilization or less. Pipeline and skid registers sit north of the
+band.
 
 =========== ====== ================ ==============================================
 interface   pins   span (um)        logic above the band
@@ -532,8 +569,9 @@ signal                     meaning
                            handshakes takes its reset value at an edge where it
                            is high
 ``port_enable``            low while the ``rst_n`` pin is low (asserted at once,
-                           released through a synchronizer) or the wrapper
-                           isolates; ANDed onto the four control outputs
+                           released through a synchronizer), while the wrapper
+                           isolates, and while ``core_reset`` is high outside
+                           ``WS_EXTEST``; ANDed onto the four control outputs
 ========================== =========================================================
 
 Boundary register
