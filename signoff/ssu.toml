@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/ssu/synth/ssu.v"
+synth = "build/ssu/1_synth.v"
 def = "build/ssu/final/ssu.def"
 gds = "build/ssu/final/ssu.gds"
 
@@ -42,3 +42,9 @@ reason = "the parallel scan chains are stitched by location after global placeme
 workload = "test=workload"
 from_ns = "dense_start_ns"
 to_ns = "dense_end_ns"
+
+# Own checks, each seen to fail on a planted fault
+[[fault]]
+patch = "tests/faults/reset_output_unmasked.patch"
+command = "make reset-check"
+says = "RESET CHECK FAIL"
