@@ -68,6 +68,11 @@ module ssu_drain (
   // Idle flush
   logic [6:0] idle_cycles;
   logic       idle_flush;
+  logic       buffer_empty;
+
+  // The flush lasts until the last picked line has left, so a store that
+  // arrives while it runs is flushed too.
+  assign buffer_empty = unpicked_count == 6'd0 && !read_pending && !macro_valid && !buffer_valid && !port_valid;
 
   always_ff @(posedge clk) begin
     if (core_reset || buffer_write) begin
@@ -81,7 +86,7 @@ module ssu_drain (
     if (core_reset) begin
       idle_flush <= 1'b0;
     end else begin
-      idle_flush <= (idle_flush || idle_cycles[6]) && unpicked_count != 6'd0;
+      idle_flush <= (idle_flush || idle_cycles[6]) && !buffer_empty;
     end
   end
 

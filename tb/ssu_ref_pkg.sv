@@ -203,6 +203,15 @@ package ssu_ref_pkg;
     bit check_order = 1;
     string error_text [$];
 
+    // Newest age N, by serial, -1 while unknown. Index 0 holds the ages that
+    // the unit surely counted, index 1 also the probes it may have counted
+    // while it came out of reset. During the strobe of edge m, newest is N
+    // in cycle m+1 (ages up to edge m-1) and newest_before is N in cycle m.
+    int newest [2] = '{-1, -1};
+    int newest_before [2] = '{-1, -1};
+    int arriving_low [2] = '{-1, -1};
+    int arriving_high [2] = '{-1, -1};
+
     // Ids matched by the last line taken, for tests that look at order
     int last_stores [$];
 
@@ -261,6 +270,50 @@ package ssu_ref_pkg;
       while (low_pending_id < next_id && store_pending[low_pending_id] == 0) low_pending_id++;
     endfunction
 
+    // Ages seen at the ports
+    function void begin_edge();
+      for (int k = 0; k < 2; k++) begin
+        newest_before[k] = newest[k];
+        if (arriving_high[k] < 0) continue;
+        if (arriving_high[k] - arriving_low[k] > 127
+            || (newest[k] >= 0 && (arriving_high[k] - newest[k] > 127 || newest[k] - arriving_low[k] > 127)))
+          add_error($sformatf("bench drove ages %0d to %0d into a newest age of %0d, more than 127 apart",
+                              arriving_low[k], arriving_high[k], newest[k]));
+        if (arriving_high[k] > newest[k]) newest[k] = arriving_high[k];
+        arriving_low[k] = -1;
+        arriving_high[k] = -1;
+      end
+    endfunction
+
+    function void note_age(int serial, bit sure);
+      for (int k = sure ? 0 : 1; k < 2; k++) begin
+        if (arriving_high[k] < 0 || serial > arriving_high[k]) arriving_high[k] = serial;
+        if (arriving_low[k] < 0 || serial < arriving_low[k]) arriving_low[k] = serial;
+      end
+    endfunction
+
+    // A store is old from the compare after the first cycle, two or more
+    // after its acceptance, in which it was 64 or more behind N.
+    function bit store_old(int id, longint at_edge, int k);
+      if (at_edge < store_edge[id] + 2 || newest_before[k] < 0) return 0;
+      return newest_before[k] - store_serial[id] >= 64;
+    endfunction
+
+    // Store id older than a probe sampled at an at_edge, by the distances
+    // behind N of the compare cycle. A store accepted at the same edge is
+    // not yet part of N, and its distance is signed as well. With no N at
+    // all the answer is open.
+    function bit older(int id, int serial, longint at_edge, int k);
+      int store_distance;
+      int probe_distance;
+      if (store_old(id, at_edge, k)) return 1;
+      if (newest[k] < 0) return k == 1;
+      if (store_edge[id] == at_edge) store_distance = int'($signed(8'(newest[k] - store_serial[id])));
+      else store_distance = int'(8'(newest[k] - store_serial[id]));
+      probe_distance = int'($signed(8'(newest[k] - serial)));
+      return store_distance > probe_distance;
+    endfunction
+
     // A micro-op accepted at an at_edge. Returns its id.
     function int accept(micro_op op, longint at_edge);
       bit [7:0] bytes [longint];
@@ -268,6 +321,7 @@ package ssu_ref_pkg;
       bit [37:0] line;
       int id;
       id = next_id++;
+      note_age(op.serial, 1);
       store_serial[id] = op.serial;
       store_edge[id] = at_edge;
       store_pending[id] = 0;
@@ -371,17 +425,20 @@ package ssu_ref_pkg;
                                output bit must, output bit may);
       bit [43:0] address;
       bit [7:0] line_granules;
-      bit older;
+      bit line_older;
       int id;
       must = 0;
       may = 0;
 
       // in flight: accepted in the last three edges
-      for (id = next_id - 1; id >= first_live_id && store_edge[id] >= at_edge - 2; id--)
-        if (store_kind[id] == STORE_ACTIVE && store_serial[id] < serial) must = 1;
+      for (id = next_id - 1; id >= first_live_id && store_edge[id] >= at_edge - 2; id--) begin
+        if (store_kind[id] != STORE_ACTIVE) continue;
+        if (older(id, serial, at_edge, 0)) must = 1;
+        if (older(id, serial, at_edge, 1)) may = 1;
+      end
 
       // buffered; an entry's granules may come from any store merged into it
-      older = 0;
+      line_older = 0;
       line_granules = 8'h00;
       if (line_pending.exists(line)) begin
         for (int b = 0; b < LINE_BYTES; b++) begin
@@ -389,13 +446,14 @@ package ssu_ref_pkg;
           if (!pending.exists(address)) continue;
           line_granules[b / GRANULE_BYTES] = 1'b1;
           foreach (pending[address].store[i]) begin
-            if (store_serial[pending[address].store[i]] >= serial) continue;
-            older = 1;
-            if (granules[b / GRANULE_BYTES]) must = 1;
+            id = pending[address].store[i];
+            if (!older(id, serial, at_edge, 1)) continue;
+            line_older = 1;
+            if (granules[b / GRANULE_BYTES] && older(id, serial, at_edge, 0)) must = 1;
           end
         end
       end
-      if (older && (granules & line_granules) != 8'h00) may = 1;
+      if (line_older && (granules & line_granules) != 8'h00) may = 1;
 
       // possibly still in flight: some line of it not yet seen on the L1 port,
       // and no line of a younger store seen either
@@ -404,11 +462,11 @@ package ssu_ref_pkg;
       if (id <= settled_id) id = settled_id + 1;
       for (; id < next_id; id++) begin
         if (store_kind[id] != STORE_ACTIVE) continue;
-        if (store_serial[id] < serial) may = 1;
+        if (older(id, serial, at_edge, 1)) may = 1;
         break;
       end
       for (id = next_id - 1; id >= first_live_id && store_edge[id] >= at_edge - 64; id--)
-        if (store_kind[id] == STORE_EMPTY && store_serial[id] < serial && id > max_id_written && id > settled_id) may = 1;
+        if (store_kind[id] == STORE_EMPTY && older(id, serial, at_edge, 1) && id > max_id_written && id > settled_id) may = 1;
 
       may = may | must;
     endfunction
@@ -423,6 +481,10 @@ package ssu_ref_pkg;
       max_id_written = next_id - 1;
       pending_bytes = 0;
       model_memory = l1_memory;
+      newest = '{-1, -1};
+      newest_before = '{-1, -1};
+      arriving_low = '{-1, -1};
+      arriving_high = '{-1, -1};
     endfunction
 
     // Called by a test that has kept the unit idle long enough for every

@@ -555,7 +555,9 @@ module ssu_tb;
   bit [37:0] sched_line [$];
   bit [7:0] sched_granules [$];
   int sched_serial [$];
+  bit sched_replay [$];
   int probe_serial_driven [2];
+  bit probe_replay_known [2];
   bit record_valid [8][2];
   longint record_edge [8][2];
   int record_epoch [8][2];
@@ -584,6 +586,7 @@ module ssu_tb;
     tlb_pipe_mask[1] = tlb_pipe_mask[0];
     tlb_pipe_vpn[1] = tlb_pipe_vpn[0];
     tlb_pipe_valid[0] = 1'b0;
+    model.begin_edge();
     if (!checks_on) return;
 
     if (!rst_n || instruction_isolates(instruction)) check_controls_low("reset or isolation");
@@ -742,6 +745,11 @@ module ssu_tb;
       record_epoch[slot][p] = epoch;
       record_live[slot][p] = core_live;
       model.probe_expect(probe_line[38*p +: 38], probe_granule[8*p +: 8], probe_serial_driven[p], at_edge, must, may);
+      model.note_age(probe_serial_driven[p], core_live);
+      if (probe_replay_known[p]) begin
+        must = 1;
+        may = 1;
+      end
       record_must[slot][p] = must;
       record_may[slot][p] = may;
       if (latency_edge[p] >= 0) latency_edge[p] = -1;
@@ -836,22 +844,26 @@ module ssu_tb;
       sched_line.delete(0);
       sched_granules.delete(0);
       sched_serial.delete(0);
+      sched_replay.delete(0);
     end
     for (int p = 0; p < 2; p++) begin
       line[p] = 38'(stim.random64());
       granules[p] = 8'(stim.random64());
       serial[p] = age_now;
+      probe_replay_known[p] = 0;
       for (int i = 0; i < sched_edge.size(); i++) begin
         if (sched_edge[i] == at_edge && sched_port[i] == p) begin
           valid[p] = 1'b1;
           line[p] = sched_line[i];
           granules[p] = sched_granules[i];
           serial[p] = sched_serial[i];
+          probe_replay_known[p] = sched_replay[i];
           sched_edge.delete(i);
           sched_port.delete(i);
           sched_line.delete(i);
           sched_granules.delete(i);
           sched_serial.delete(i);
+          sched_replay.delete(i);
           break;
         end
       end
@@ -880,12 +892,15 @@ module ssu_tb;
     return limit;
   endfunction
 
-  function automatic void schedule_probe(longint at_edge, int port, bit [37:0] line, bit [7:0] granules, int serial);
+  // A test that knows an older micro-op is still in flight sets must_replay
+  function automatic void schedule_probe(longint at_edge, int port, bit [37:0] line, bit [7:0] granules, int serial,
+                                         bit must_replay = 0);
     sched_edge.push_back(at_edge);
     sched_port.push_back(port);
     sched_line.push_back(line);
     sched_granules.push_back(granules);
     sched_serial.push_back(serial);
+    sched_replay.push_back(must_replay);
   endfunction
 
   function automatic micro_op generate_op();
@@ -1096,6 +1111,57 @@ module ssu_tb;
       if (value.drain_threshold !== threshold || value.ordering_mode !== ordered || value.clear_errors !== 1'b0)
         fail($sformatf("ring read %s: threshold %0d ordering %b clear %b, expected %0d %b 0",
                        when, value.drain_threshold, value.ordering_mode, value.clear_errors, threshold, ordered));
+    endtask
+
+    // Shift a value into the ring register and stop
+    task ring_load(ring_register_t value);
+      bit serial_out;
+      for (int i = 0; i < RING_LENGTH; i++) ring_step(1, 0, 0, value[i], serial_out);
+      ring_step(0, 0, 0, 0, serial_out);
+    endtask
+
+    // Configuration seen at the pins: stores to X, Y and X again, then to
+    // other lines, one line each. In the ordered mode the second store to X
+    // takes an entry of its own, so `threshold` stores start the drain, one
+    // fewer do not, and every store sends a line of its own.
+    task check_config(int threshold, string when);
+      bit [47:0] x_va;
+      bit [47:0] y_va;
+      int count_before;
+      wait_drained(1500);
+      count_before = transfers;
+      x_va = stim.line_address(stim.region, 0, 60);
+      y_va = stim.line_address(stim.region, 1, 60);
+      seq_queue.push_back(stim.small_op(x_va, 4 * stim.random_below(16), 2));
+      seq_queue.push_back(stim.small_op(y_va, 4 * stim.random_below(16), 2));
+      seq_queue.push_back(stim.small_op(x_va, 4 * stim.random_below(16), 2));
+      for (int i = 0; i < threshold - 4; i++)
+        seq_queue.push_back(stim.small_op(stim.line_address(stim.region, 2 + i % 6, 50 + i / 6), 4 * stim.random_below(16), 2));
+      wait_offers_done(200);
+      wait_cycles(40);
+      if (transfers != count_before)
+        fail($sformatf("%0d lines sent from %0d stores %s, expected threshold %0d", transfers - count_before, threshold - 1, when, threshold));
+      seq_queue.push_back(stim.small_op(stim.line_address(stim.region, 1, 61), 4 * stim.random_below(16), 2));
+      wait_offers_done(100);
+      for (int i = 0; i < 40 && transfers == count_before; i++) @(posedge clk);
+      if (transfers == count_before)
+        fail($sformatf("no line sent from %0d stores %s, expected threshold %0d", threshold, when, threshold));
+      wait_drained(1500);
+      if (transfers - count_before != threshold)
+        fail($sformatf("%0d lines sent for %0d one-line stores with line X twice %s, expected %0d in the ordered mode",
+                       transfers - count_before, threshold, when, threshold));
+    endtask
+
+    // One-line stores to keep_line_va every 30 cycles while keeping is set,
+    // so that the idle flush stays off
+    bit keeping = 0;
+    bit [47:0] keep_line_va;
+
+    task keep_writing();
+      while (keeping) begin
+        wait_cycles(30);
+        if (keeping) seq_queue.push_back(stim.small_op(keep_line_va, 4 * stim.random_below(16), 2));
+      end
     endtask
 
     // Wrapper
@@ -1318,6 +1384,62 @@ module ssu_tb;
       ready_low_to = -1;
     endtask
 
+    // A line no store of the run writes
+    function bit [37:0] far_line(int number);
+      return model.map.physical(stim.line_address(REGION_FAR, 8 + number % 8, number / 8)) >> 6;
+    endfunction
+
+    // A store buffered 63 behind the newest age is older than a probe 67
+    // ahead of it, and younger than a probe 64 behind it.
+    task probe_far_ahead(int spacing);
+      bit [47:0] line_va;
+      bit [37:0] line;
+      int granule;
+      int serial;
+      longint start_edge;
+      wait_drained(1500);
+      wait_cycles(2);
+      line_va = stim.line_address(stim.region, stim.random_below(stim.pages), stim.random_below(64));
+      line = model.map.physical(line_va) >> 6;
+      granule = stim.random_below(8);
+      seq_queue.push_back(stim.small_op(line_va, 8 * granule + 4 * stim.random_below(2), 2));
+      wait_offers_done(100);
+      serial = accept_last_serial;
+      wait_cycles(16);
+      model.settle();
+      start_edge = cycle + 1;
+      schedule_probe(start_edge, 0, far_line(spacing), 8'hFF, serial + 63);
+      schedule_probe(start_edge + 1, 1, line, 8'(1 << granule), serial - 1);
+      schedule_probe(start_edge + spacing, 0, line, 8'(1 << granule), serial + 130);
+      schedule_probe(start_edge + spacing, 1, line, ~8'(1 << granule), serial + 130);
+      wait_cycles(spacing + 8);
+    endtask
+
+    // A probe at the accepting edge of a micro-op 101 ahead of the newest
+    // age: 20 behind it the probe is older, 105 ahead it is younger.
+    task probe_first_cycle(int round);
+      bit [47:0] line_va;
+      bit [37:0] line;
+      int base;
+      longint start_edge;
+      wait_drained(1500);
+      wait_cycles(2);
+      line_va = stim.line_address(stim.region, stim.random_below(stim.pages), stim.random_below(64));
+      line = model.map.physical(line_va) >> 6;
+      base = age_now + 1;
+      schedule_probe(cycle + 1, round % 2, far_line(round), 8'hFF, base);
+      wait_cycles(4);
+      age_now = base + 100;
+      start_edge = cycle + 1;
+      seq_queue.push_back(stim.small_op(line_va, 4 * stim.random_below(16), 2));
+      schedule_probe(start_edge, round % 2, line, 8'hFF, base - 20);
+      schedule_probe(start_edge, 1 - round % 2, line, 8'hFF, base + 105);
+      wait_offers_done(20);
+      if (accept_last_edge != start_edge)
+        fail($sformatf("store of age %0d accepted at edge %0d, offered for edge %0d", base + 101, accept_last_edge, start_edge));
+      wait_cycles(8);
+    endtask
+
     // Probes against a full buffer held by the L1, on both ports: each
     // entry's own line by granule, by a younger and an older load, and its
     // line with one bit flipped. The second fill holds the complement of
@@ -1452,7 +1574,23 @@ module ssu_tb;
       if (must_checked - must_before < 2) fail("the age wrap probes were not checked");
       ready_mode = READY_ALWAYS;
       wait_drained(1500);
+
+      // probes far ahead of the newest age
+      must_before = must_checked;
+      clean_before = clean_checked;
+      for (int spacing = 2; spacing < 6; spacing++) probe_far_ahead(spacing);
+      if (must_checked - must_before < 4 || clean_checked - clean_before < 8)
+        fail($sformatf("far ahead probes: %0d checked to replay, %0d checked clean",
+                       must_checked - must_before, clean_checked - clean_before));
       ring_write(RESET_THRESHOLD, 1, 0);
+
+      // probes in the first cycle of a micro-op
+      must_before = must_checked;
+      clean_before = clean_checked;
+      for (int round = 0; round < 4; round++) probe_first_cycle(round);
+      if (must_checked - must_before < 4 || clean_checked - clean_before < 4)
+        fail($sformatf("first cycle probes: %0d checked to replay, %0d checked clean",
+                       must_checked - must_before, clean_checked - clean_before));
 
       // both probes on one line, with traffic
       probe_pct = 80;
@@ -1679,6 +1817,41 @@ module ssu_tb;
       @(posedge wrck);
     endtask
 
+    // Update A (14, relaxed, clear_errors), one shift that turns the ring
+    // register into B (7, ordered), and update B while A's handshake runs.
+    // rst_n falls for two clk cycles `offset` cycles after update A. The core
+    // may apply A and then B, and must end with B.
+    task core_reset_in_update(int offset);
+      ring_register_t value;
+      bit serial_out;
+      value = ring_register_t'(40'(stim.random64()));
+      value[8:0] = 9'b0_1000_1110;
+      ring_load(value);
+      ring_step(0, 0, 1, 0, serial_out);
+      fork
+        begin
+          ring_step(1, 0, 0, 1'(stim.random64()), serial_out);
+          ring_step(0, 0, 1, 0, serial_out);
+          ring_step(0, 0, 0, 0, serial_out);
+        end
+        begin
+          @(posedge ring_clk);
+          repeat (offset + 1) @(posedge clk);
+          #(random_phase());
+          set_core_reset(1'b0);
+          disrupt(1);
+          #(2.0 * period_ns);
+          set_core_reset(1'b1);
+        end
+      join
+
+      // update B is applied within 16 ring cycles
+      ring_wait(17);
+      wait_core_ready(restart_limit(), $sformatf("a core reset %0d cycles into an update", offset));
+      model.check_order = 1;
+      check_config(7, $sformatf("after a core reset %0d cycles into an update", offset));
+    endtask
+
     task test_resets();
       bit serial_out;
       bit [WBR_LENGTH-1:0] shifted;
@@ -1704,6 +1877,11 @@ module ssu_tb;
       ring_reset_check(2, 0);
       ring_reset_check(1, 1);
       drain_and_check();
+
+      // rst_n during an update with the next one waiting
+      probe_pct = 0;
+      for (int offset = 0; offset < 64; offset++) core_reset_in_update(offset);
+      ring_write(RESET_THRESHOLD, 1, 0);
 
       // wrstn during a WIR shift under WS_BYPASS leaves the core running
       traffic = TRAFFIC_RANDOM;
@@ -1738,6 +1916,61 @@ module ssu_tb;
       wait_cycles(300);
       probe_pct = 0;
       drain_and_check();
+    endtask
+
+    // From (9, ordered) an update to (5, relaxed), and ring_rst_n low for
+    // three ring cycles from `offset` clk cycles after it. Eight entries wait
+    // below the threshold, and a ninth is written while the ring is in
+    // reset. The core holds 9 or 5 until the defaults come, so exactly one
+    // line leaves, or five with the update applied. It must end at the
+    // defaults.
+    task ring_reset_in_update(int offset);
+      ring_register_t value;
+      bit serial_out;
+      int count_before;
+      int sent;
+      ring_write(6'd9, 1, 0);
+      wait_drained(1500);
+      value = ring_register_t'(40'(stim.random64()));
+      value.drain_threshold = 6'd5;
+      value.ordering_mode = 1'b0;
+      value.clear_errors = 1'b0;
+      ring_load(value);
+      count_before = transfers;
+      for (int i = 0; i < 8; i++) seq_queue.push_back(stim.small_op(stim.line_address(stim.region, i, 40), 4 * stim.random_below(16), 2));
+      wait_offers_done(100);
+      keep_line_va = stim.line_address(stim.region, 7, 40);
+      keeping = 1;
+      fork
+        keep_writing();
+        begin
+          wait_cycles(10);
+          ring_step(0, 0, 1, 0, serial_out);
+          @(posedge ring_clk);
+          fork
+            begin
+              #(ring_period_ns / 4.0);
+              ring_pins_next = '0;
+              apply_pins();
+            end
+            begin
+              repeat (offset + 1) @(posedge clk);
+              #(random_phase());
+              set_ring_reset(1'b0);
+              keep_line_va = stim.line_address(stim.region, 0, 41);
+              seq_queue.push_back(stim.small_op(keep_line_va, 4 * stim.random_below(16), 2));
+              #(3.0 * ring_period_ns);
+              set_ring_reset(1'b1);
+            end
+          join
+          ring_wait(20);
+          keeping = 0;
+        end
+      join
+      sent = transfers - count_before;
+      if (sent != 1 && sent != 5)
+        fail($sformatf("ring reset %0d cycles into an update: %0d lines sent from nine entries, expected 1 or 5", offset, sent));
+      check_config(RESET_THRESHOLD, $sformatf("after a ring reset %0d cycles into an update", offset));
     endtask
 
     task test_ring();
@@ -1861,8 +2094,66 @@ module ssu_tb;
       ring_read(value, capture_ns);
       if (value.err_old !== 16'(old_before + 5))
         fail($sformatf("err_old reads %0d, expected %0d after five entries became old", value.err_old, old_before + 5));
+
+      // ring reset during an update
+      ring_write(6'd9, 1, 0);
+      check_config(9, "with threshold 9");
+      for (int offset = 0; offset < 48; offset += (offset < 16) ? 1 : 4) ring_reset_in_update(offset);
       ring_write(RESET_THRESHOLD, 1, 0);
       drain_and_check();
+    endtask
+
+    // A micro-op waits at C1 while the L1 holds a full buffer and the probe
+    // ages run a full turn past it. It stays in flight and older than every
+    // probe, and its line stays older until the L1 takes it.
+    task held_while_ages_wrap();
+      bit [47:0] line_va;
+      bit [37:0] line;
+      bit [7:0] granule;
+      int serial;
+      int id;
+      int must_before;
+      int probes_sent;
+      ring_write(6'd32, 1, 0);
+      wait_drained(1500);
+      ready_mode = READY_LOW;
+      for (int i = 0; i < 32; i++)
+        seq_queue.push_back(stim.small_op(stim.line_address(stim.region, i % 8, 8 + i / 8), 4 * stim.random_below(16), 2));
+      wait_offers_done(200);
+      line_va = stim.line_address(stim.region, stim.random_below(8), 20 + stim.random_below(40));
+      line = model.map.physical(line_va) >> 6;
+      granule = 8'(1 << stim.random_below(8));
+      id = model.next_id;
+      seq_queue.push_back(stim.small_op(line_va, 8 * $clog2(granule) + 4 * stim.random_below(2), 2));
+      wait_offers_done(100);
+      serial = accept_last_serial;
+      wait_cycles(10);
+      must_before = must_checked;
+
+      // ahead by 60 to 240, then its own line 250 ahead
+      for (int i = 0; i < 4; i++) schedule_probe(cycle + 1 + i, 0, far_line(i), 8'hFF, serial + 60 * (i + 1), 1);
+      schedule_probe(cycle + 5, 0, line, granule, serial + 250);
+      wait_cycles(10);
+
+      // the newest age a full turn past it
+      schedule_probe(cycle + 1, 1, far_line(4), 8'hFF, serial + 260, 1);
+      for (int i = 0; i < 20; i++) schedule_probe(cycle + 3 + i, 0, line, granule, serial + 250);
+      wait_cycles(30);
+
+      // until the L1 takes it
+      ready_mode = READY_ALWAYS;
+      probes_sent = 0;
+      while (!store_transfer_first.exists(id) && probes_sent < 200) begin
+        schedule_probe(cycle + 1, 0, line, granule, serial + 250);
+        probes_sent++;
+        @(posedge clk);
+      end
+      if (!store_transfer_first.exists(id)) fail("held store not sent within 200 cycles of l1_ready rising");
+      wait_cycles(8);
+      if (must_checked - must_before < 26 + probes_sent - 1)
+        fail($sformatf("held store: %0d probes checked to replay, %0d sent", must_checked - must_before, 26 + probes_sent));
+      drain_and_check();
+      ring_write(RESET_THRESHOLD, 1, 0);
     endtask
 
     task test_backpressure();
@@ -1891,6 +2182,8 @@ module ssu_tb;
         drain_and_check();
       end
       ring_write(RESET_THRESHOLD, 1, 0);
+
+      held_while_ages_wrap();
     endtask
 
     task test_malformed();
@@ -2139,6 +2432,45 @@ module ssu_tb;
       flag_transfer = store_transfer_first.exists(first_id + 2) ? store_transfer_first[first_id + 2] : -1;
     endtask
 
+    // X, Y and X again in the ordered mode leave two waiting entries of line
+    // X. After the switch to the relaxed mode the next store to byte 0 of X
+    // must join the newer one, or the older byte reaches the L1 last.
+    task relaxed_after_ordered(int spacers);
+      bit [47:0] x_va;
+      bit [47:0] y_va;
+      bit [43:0] x_byte;
+      bit [7:0] expected;
+      ring_write(6'd32, 1, 0);
+      wait_drained(1500);
+      x_va = stim.line_address(stim.region, 4, 30 + stim.random_below(30));
+      y_va = stim.line_address(stim.region, 5, 30 + stim.random_below(30));
+      for (int i = 0; i < spacers; i++) seq_queue.push_back(stim.small_op(stim.line_address(stim.region, 6, i), 0, 2));
+      seq_queue.push_back(stim.small_op(x_va, 0, 0));
+      seq_queue.push_back(stim.small_op(y_va, 0, 0));
+      seq_queue.push_back(stim.small_op(x_va, 0, 0));
+      wait_offers_done(100);
+
+      // other writes keep the idle flush from picking X's entries during the switch
+      keep_line_va = stim.line_address(stim.region, 7, 0);
+      keeping = 1;
+      fork
+        begin
+          ring_write(6'd32, 0, 0);
+          keeping = 0;
+        end
+        keep_writing();
+      join
+
+      seq_queue.push_back(stim.small_op(x_va, 0, 0));
+      wait_offers_done(100);
+      x_byte = model.map.physical(x_va);
+      expected = model.model_memory[x_byte];
+      drain_and_check();
+      if (model.l1_memory[x_byte] !== expected)
+        fail($sformatf("relaxed store to line X after X, Y, X: the L1 holds 0x%02h in byte 0, the last store wrote 0x%02h",
+                       model.l1_memory[x_byte], expected));
+    endtask
+
     task test_ordering();
       int seen;
       int data_transfer;
@@ -2224,6 +2556,10 @@ module ssu_tb;
       wait_cycles(12);
       seq_queue.push_back(stim.small_op(stim.line_address(stim.region, 7, 40), 0, 2));
       wait_offers_done(100);
+      // hold the L1 off while the store reaches the buffer, so the flush is
+      // still running when it is written
+      ready_mode = READY_LOW;
+      wait_cycles(15);
       ready_mode = READY_ALWAYS;
       taken_edge = -1;
       for (int i = 0; i < 100 && taken_edge < 0; i++) begin
@@ -2235,6 +2571,9 @@ module ssu_tb;
                        accept_last_edge, taken_edge));
       ring_write(RESET_THRESHOLD, 1, 0);
       drain_and_check();
+
+      // relaxed merge with two waiting entries of a line
+      for (int spacers = 0; spacers < 4; spacers++) relaxed_after_ordered(spacers);
 
       // random traffic in both modes
       for (int mode = 0; mode < 2; mode++) begin
