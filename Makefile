@@ -4,15 +4,19 @@ TOOLS_DIR := tools
 SIGNOFF   ?= signoff
 CONFIG    := signoff/ssu.toml
 JOBS      ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+export FLOW_HOME
 
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
--include model/model.mk
+include tools/equiv.mk
+include model/model.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench function early ci ci-function ci-flow ci-early signoff clean
+.PHONY: all lint bench function early ci ci-function ci-layout signoff clean
 
 all: place
 
@@ -21,6 +25,7 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 lint:
+	@mkdir -p build
 	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD --top-module ssu $(addprefix -v ,$(KIT_CELLS)) \
 	  $(RTL_FILES) sim/fakeregfile_32x46.sv 2>&1 | grep -v "asap7sc7p5t_" | tee build/lint.log
 	! grep -q "%Error" build/lint.log
@@ -32,19 +37,20 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
-early: $(FLOW_BUILD)/6_scan_stitch.def
-	$(SIGNOFF) run $(CONFIG) --early $< -j $(JOBS) --out build/signoff/early
+early: $(FLOW_BUILD)/7_place.def
+	$(SIGNOFF) run $(CONFIG) --early $< -j 4 --out build/signoff/early
 
 # Landing checks
-ci: ci-function ci-flow equiv ci-early reset-check
+# The function checks and the layout branch run side by side under make -j2.
+ci: ci-function ci-layout reset-check
 	@echo "CI: every step passed"
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
-ci-flow: check-floorplan
-
-ci-early: early
+ci-layout: check-floorplan
+	$(MAKE) equiv
+	$(MAKE) early
 
 # Whole sign-off, from a clean build
 signoff:
