@@ -32,7 +32,7 @@ define place_route
 endef
 
 .PHONY: synth floorplan pdn ir-estimate scan-swap global-place scan-stitch place check-floorplan flow-clean
-.PHONY: check-gates check-gates-faults
+.PHONY: check-gates check-gates-faults cts global-route route final gds views
 .PHONY: flow-stamps
 flow-stamps:
 
@@ -45,6 +45,12 @@ global-place: $(FLOW_BUILD)/5_global_place.odb
 scan-stitch: $(FLOW_BUILD)/6_scan_stitch.odb
 place: $(FLOW_BUILD)/7_place.def
 check-floorplan: $(FLOW_BUILD)/check_floorplan.rpt
+cts: $(FLOW_BUILD)/8_cts.odb
+global-route: $(FLOW_BUILD)/9_global_route.odb
+route: $(FLOW_BUILD)/10_route.odb
+final: $(FLOW_BUILD)/final/ssu.def $(FLOW_BUILD)/final/ssu.gds
+gds: $(FLOW_BUILD)/final/ssu.gds
+views: $(FLOW_BUILD)/final/ssu_slow.lib $(FLOW_BUILD)/final/ssu_fast.lib
 check-gates: $(FLOW_BUILD)/check_gates.rpt
 
 # Synthesis
@@ -107,6 +113,51 @@ $(FLOW_BUILD)/7_place.def: $(FLOW_BUILD)/7_place.inputs
 	$(call place_route,place.tcl,7_place)
 
 $(FLOW_BUILD)/7_place.odb: $(FLOW_BUILD)/7_place.def ;
+
+# Clock trees and hold repair in every mode at both corners
+$(FLOW_BUILD)/8_cts.inputs: $(FLOW_BUILD)/7_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clocks.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^),$(CTS_ARGS))
+
+$(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/8_cts.inputs
+	CTS_ARGS="$(CTS_ARGS)" $(call place_route,cts.tcl,8_cts)
+
+# Global routing and repair on its wires
+$(FLOW_BUILD)/9_global_route.inputs: $(FLOW_BUILD)/8_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/9_global_route.inputs
+	$(call place_route,global_route.tcl,9_global_route)
+
+# Detailed routing and fillers
+$(FLOW_BUILD)/10_route.inputs: $(FLOW_BUILD)/9_global_route.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/10_route.inputs
+	$(call place_route,route.tcl,10_route)
+
+# Extracted timing and the final views
+$(FLOW_BUILD)/11_final.inputs: $(FLOW_BUILD)/10_route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/clocks.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/final/ssu.def: $(FLOW_BUILD)/11_final.inputs
+	$(call place_route,final.tcl,11_final)
+
+# GDS: the final DEF with the cell libraries' layouts. The register file ships no layout, so
+# it stays an empty cell, as its LEF abstract stands for it.
+GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile_32x46
+
+$(FLOW_BUILD)/final/ssu.gds: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/gds.py
+	klayout -zz -rd DEF=$< -rd OUT=$@ -rd LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "LEFS=$(GDS_LEFS)" \
+	  -rd "GDS=$(GDS_CELLS)" -rd ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' -r $(FLOW_SCRIPTS)/gds.py \
+	  > $(FLOW_LOGS)/12_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/12_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(FLOW_LOGS)/12_gds.log
+
+# Liberty views of the block, one corner a session
+$(FLOW_BUILD)/final/ssu_%.lib: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/views.tcl
+	VIEW_CORNER=$* $(call place_route,views.tcl,13_views_$*)
 
 # Landing gates in every mode: constraints that match nothing, unconstrained endpoints, illegal
 # macros and supplies. The grid check needs legal rows, so the gates read the placed design.

@@ -38,10 +38,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the parallel scan chains are stitched by location after global placement"
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches stand where a scan chain passes from one clock branch or domain to another, as the scan plan asks"
+
 [power]
 workload = "test=workload"
 from_ns = "dense_start_ns"
 to_ns = "dense_end_ns"
+# Bumps 50 um apart for each rail, interleaved, each feeding the M9 straps under its 16 um pad
+sources.VDD = [["M9", 8.196, 9.150], ["M9", 8.196, 15.150], ["M9", 8.196, 21.150], ["M9", 16.196, 9.150], ["M9", 16.196, 15.150], ["M9", 16.196, 21.150], ["M9", 8.196, 59.150], ["M9", 8.196, 65.150], ["M9", 8.196, 71.150], ["M9", 16.196, 59.150], ["M9", 16.196, 65.150], ["M9", 16.196, 71.150], ["M9", 40.196, 34.150], ["M9", 40.196, 40.150], ["M9", 40.196, 46.150], ["M9", 48.196, 34.150], ["M9", 48.196, 40.150], ["M9", 48.196, 46.150], ["M9", 40.196, 84.150], ["M9", 40.196, 90.150], ["M9", 40.196, 96.150], ["M9", 48.196, 84.150], ["M9", 48.196, 90.150], ["M9", 48.196, 96.150], ["M9", 64.196, 9.150], ["M9", 64.196, 15.150], ["M9", 64.196, 21.150], ["M9", 72.196, 9.150], ["M9", 72.196, 15.150], ["M9", 72.196, 21.150], ["M9", 64.196, 59.150], ["M9", 64.196, 65.150], ["M9", 64.196, 71.150], ["M9", 72.196, 59.150], ["M9", 72.196, 65.150], ["M9", 72.196, 71.150], ["M9", 88.196, 34.150], ["M9", 88.196, 40.150], ["M9", 88.196, 46.150], ["M9", 96.196, 34.150], ["M9", 96.196, 40.150], ["M9", 96.196, 46.150], ["M9", 88.196, 84.150], ["M9", 88.196, 90.150], ["M9", 88.196, 96.150], ["M9", 96.196, 84.150], ["M9", 96.196, 90.150], ["M9", 96.196, 96.150], ["M9", 112.196, 9.150], ["M9", 112.196, 15.150], ["M9", 112.196, 21.150], ["M9", 120.196, 9.150], ["M9", 120.196, 15.150], ["M9", 120.196, 21.150], ["M9", 112.196, 59.150], ["M9", 112.196, 65.150], ["M9", 112.196, 71.150], ["M9", 120.196, 59.150], ["M9", 120.196, 65.150], ["M9", 120.196, 71.150], ["M9", 136.196, 34.150], ["M9", 136.196, 40.150], ["M9", 136.196, 46.150], ["M9", 144.196, 34.150], ["M9", 144.196, 40.150], ["M9", 144.196, 46.150], ["M9", 136.196, 84.150], ["M9", 136.196, 90.150], ["M9", 136.196, 96.150], ["M9", 144.196, 84.150], ["M9", 144.196, 90.150], ["M9", 144.196, 96.150], ["M9", 160.196, 9.150], ["M9", 160.196, 15.150], ["M9", 160.196, 21.150], ["M9", 168.196, 9.150], ["M9", 168.196, 15.150], ["M9", 168.196, 21.150], ["M9", 160.196, 59.150], ["M9", 160.196, 65.150], ["M9", 160.196, 71.150], ["M9", 168.196, 59.150], ["M9", 168.196, 65.150], ["M9", 168.196, 71.150], ["M9", 184.196, 34.150], ["M9", 184.196, 40.150], ["M9", 184.196, 46.150], ["M9", 192.196, 34.150], ["M9", 192.196, 40.150], ["M9", 192.196, 46.150], ["M9", 184.196, 84.150], ["M9", 184.196, 90.150], ["M9", 184.196, 96.150], ["M9", 192.196, 84.150], ["M9", 192.196, 90.150], ["M9", 192.196, 96.150]]
+sources.VSS = [["M9", 12.196, 34.150], ["M9", 12.196, 40.150], ["M9", 12.196, 46.150], ["M9", 20.196, 34.150], ["M9", 20.196, 40.150], ["M9", 20.196, 46.150], ["M9", 12.196, 84.150], ["M9", 12.196, 90.150], ["M9", 12.196, 96.150], ["M9", 20.196, 84.150], ["M9", 20.196, 90.150], ["M9", 20.196, 96.150], ["M9", 36.196, 9.150], ["M9", 36.196, 15.150], ["M9", 36.196, 21.150], ["M9", 44.196, 9.150], ["M9", 44.196, 15.150], ["M9", 44.196, 21.150], ["M9", 36.196, 59.150], ["M9", 36.196, 65.150], ["M9", 36.196, 71.150], ["M9", 44.196, 59.150], ["M9", 44.196, 65.150], ["M9", 44.196, 71.150], ["M9", 60.196, 34.150], ["M9", 60.196, 40.150], ["M9", 60.196, 46.150], ["M9", 68.196, 34.150], ["M9", 68.196, 40.150], ["M9", 68.196, 46.150], ["M9", 60.196, 84.150], ["M9", 60.196, 90.150], ["M9", 60.196, 96.150], ["M9", 68.196, 84.150], ["M9", 68.196, 90.150], ["M9", 68.196, 96.150], ["M9", 84.196, 9.150], ["M9", 84.196, 15.150], ["M9", 84.196, 21.150], ["M9", 92.196, 9.150], ["M9", 92.196, 15.150], ["M9", 92.196, 21.150], ["M9", 84.196, 59.150], ["M9", 84.196, 65.150], ["M9", 84.196, 71.150], ["M9", 92.196, 59.150], ["M9", 92.196, 65.150], ["M9", 92.196, 71.150], ["M9", 108.196, 34.150], ["M9", 108.196, 40.150], ["M9", 108.196, 46.150], ["M9", 116.196, 34.150], ["M9", 116.196, 40.150], ["M9", 116.196, 46.150], ["M9", 108.196, 84.150], ["M9", 108.196, 90.150], ["M9", 108.196, 96.150], ["M9", 116.196, 84.150], ["M9", 116.196, 90.150], ["M9", 116.196, 96.150], ["M9", 140.196, 9.150], ["M9", 140.196, 15.150], ["M9", 140.196, 21.150], ["M9", 148.196, 9.150], ["M9", 148.196, 15.150], ["M9", 148.196, 21.150], ["M9", 140.196, 59.150], ["M9", 140.196, 65.150], ["M9", 140.196, 71.150], ["M9", 148.196, 59.150], ["M9", 148.196, 65.150], ["M9", 148.196, 71.150], ["M9", 164.196, 34.150], ["M9", 164.196, 40.150], ["M9", 164.196, 46.150], ["M9", 172.196, 34.150], ["M9", 172.196, 40.150], ["M9", 172.196, 46.150], ["M9", 164.196, 84.150], ["M9", 164.196, 90.150], ["M9", 164.196, 96.150], ["M9", 172.196, 84.150], ["M9", 172.196, 90.150], ["M9", 172.196, 96.150], ["M9", 188.196, 9.150], ["M9", 188.196, 15.150], ["M9", 188.196, 21.150], ["M9", 196.196, 9.150], ["M9", 196.196, 15.150], ["M9", 196.196, 21.150], ["M9", 188.196, 59.150], ["M9", 188.196, 65.150], ["M9", 188.196, 71.150], ["M9", 196.196, 59.150], ["M9", 196.196, 65.150], ["M9", 196.196, 71.150]]
 
 # Own checks, each seen to fail on a planted fault
 [[fault]]

@@ -138,6 +138,16 @@ set_input_delay {*}$wrck_reference -min 0 $wrapper_inputs
 set_output_delay {*}$wrck_reference -max [expr {0.4 * $wrck_period}] [get_ports wr_so]
 set_output_delay {*}$wrck_reference -min 0 [get_ports wr_so]
 
+# Outside the serial instructions the wrapper's serial port reaches the core registers only
+# through decode logic that the netlist merges, so case analysis of the instruction cannot cut
+# those paths. They cross from wrck to clk and keep a crossing's bound, counted from the
+# port's own 40% of the wrck period outside.
+if {$mode ne "serial"} {
+  set wrapper_crossing [expr {0.4 * $wrck_period + $core_period}]
+  set_max_delay -ignore_clock_latency $wrapper_crossing -from $wrapper_inputs -to [get_clocks clk]
+  set_max_delay -ignore_clock_latency $wrapper_crossing -from [get_clocks clk] -to [get_ports wr_so]
+}
+
 # Wrapper parallel port
 set scan_budget [expr {0.4 * ($mode eq "serial" ? $wrck_period : $core_period)}]
 set scan_inputs [get_ports {scan_en scan_in*}]

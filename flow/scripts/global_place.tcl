@@ -6,6 +6,6 @@ set_thread_count $::env(PLACE_THREADS)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement_with_port_band -timing_driven -routability_driven -density $place_density
 
 save_stage 5_global_place

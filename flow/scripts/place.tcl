@@ -10,7 +10,7 @@ file mkdir $reports
 
 # Lockup latches and scan enable buffers stand where the stitch put them; global placement
 # takes them in and moves the rest only a little.
-global_placement -timing_driven -routability_driven -density $place_density -incremental
+global_placement_with_port_band -timing_driven -routability_driven -density $place_density -incremental
 
 # Port buffers
 # Every port gets a buffer of its own. The scan enable is held by case analysis in the

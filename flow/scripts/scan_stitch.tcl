@@ -189,7 +189,7 @@ set source [scan_enable_net]
 set leaves {}
 set index 0
 foreach cluster [split_even [serpentine $loads 5.4] [expr {([llength $loads] + 23) / 24}]] {
-  set net [odb::dbNet_create $block "scan_enable_leaf_$index"]
+  set net [odb::dbNet_create $block "scan_enable_leaf_net_$index"]
   set sum_x 0.0
   set sum_y 0.0
   foreach load $cluster {
@@ -208,7 +208,7 @@ foreach cluster [split_even [serpentine $loads 5.4] [expr {([llength $loads] + 2
 }
 set index 0
 foreach cluster [split_even $leaves [expr {([llength $leaves] + 15) / 16}]] {
-  set net [odb::dbNet_create $block "scan_enable_trunk_$index"]
+  set net [odb::dbNet_create $block "scan_enable_trunk_net_$index"]
   set sum_x 0.0
   set sum_y 0.0
   foreach leaf $cluster {
