@@ -12,11 +12,12 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/scan_shift.mk
 include model/model.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench function early ci ci-function ci-layout signoff clean
+.PHONY: all lint bench function early ci ci-function ci-layout check-vt signoff clean
 
 all: place
 
@@ -52,8 +53,13 @@ ci-layout: check-floorplan
 	$(MAKE) equiv
 	$(MAKE) early
 
-# Whole sign-off, from a clean build
-signoff:
+# SLVT share of the final design
+check-vt: $(FLOW_BUILD)/final/ssu.def
+	$(call place_route,check_vt.tcl,check_vt)
+	@cat $(FLOW_BUILD)/check_vt.rpt
+
+# Whole sign-off: every stage to GDS, the project's own checks, then the command
+signoff: gds check-floorplan check-vt reset-check scan-shift
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
 
 clean:
