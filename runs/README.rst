@@ -13,14 +13,22 @@ trial synthesis, 16 slots synthesis     -79   -7,711  n/a   n/a      n/a 10,920
 trial synthesis, 8 slots  synthesis     -105  -30,748 n/a   n/a      n/a 11,321
 first trial, earlier RTL  placement     +65.2 0       +2.8  0.099    n/a 12,634
 first placement           placement     +61.1 0       +27.7 0.100    n/a 12,895
+first route               GDS, sign-off +89.0 0       +8.0  46       0   12,655
 ========================= ============= ===== ======= ===== ======== === ======
 
 Synthesis slacks count wires by fan-out alone. Synthesis area is by Liberty,
 placed area by LEF (the macros are 82.4 um2 in Liberty and 102.1 um2 in
-LEF). Overflow is the global placer's; no run has been routed yet.
+LEF). Before routing, overflow is the global placer's; for a routed run it is
+the global router's count of tracks over the adjusted capacity, and DRC is
+the detailed router's count of violations. Routed slacks are extracted, and
+hold is the worst over all five modes at both corners.
 
 Records:
 
 * ``synthesis_trial.rst``: the matrix width at 16 and 8 slots.
 * ``first_placement.rst``: floorplan, grid drop estimate, scan chains and the
   first placed slack.
+* ``landing_gates.rst``: the landing gates, the faults they were seen to
+  find, and early sign-off on the placed DEF.
+* ``first_route.rst``: clock tree, register file clocks, routing, GDS and
+  the first whole sign-off.

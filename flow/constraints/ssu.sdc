@@ -138,13 +138,13 @@ set_input_delay {*}$wrck_reference -min 0 $wrapper_inputs
 set_output_delay {*}$wrck_reference -max [expr {0.4 * $wrck_period}] [get_ports wr_so]
 set_output_delay {*}$wrck_reference -min 0 [get_ports wr_so]
 
-# Outside the serial instructions the wrapper's serial port reaches the core registers only
-# through decode logic that the netlist merges, so case analysis of the instruction cannot cut
-# those paths. They cross from wrck to clk and keep a crossing's bound, counted from the
+# Outside the serial instructions wr_so shows the WBY, WIR or BIST status, never the boundary
+# register, but the netlist merges the select into AO and OA gates that case analysis of the
+# instruction cannot resolve, so the timer sees the last boundary cell on clk reach wr_so.
+# That path crosses from clk to wrck and keeps a crossing's bound, counted on top of the
 # port's own 40% of the wrck period outside.
 if {$mode ne "serial"} {
   set wrapper_crossing [expr {0.4 * $wrck_period + $core_period}]
-  set_max_delay -ignore_clock_latency $wrapper_crossing -from $wrapper_inputs -to [get_clocks clk]
   set_max_delay -ignore_clock_latency $wrapper_crossing -from [get_clocks clk] -to [get_ports wr_so]
 }
 

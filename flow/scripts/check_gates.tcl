@@ -1,4 +1,4 @@
-# Landing gates on the placed design: constraints of one mode, macros and supplies
+# Landing gates on the placed design, one mode a run
 source [file join [file dirname [info script]] common.tcl]
 
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
@@ -37,7 +37,7 @@ proc microns {value} {
 # Object queries that find nothing
 # Every get_* of the constraints is wrapped while they are read, so that a query that comes
 # back empty is listed, -quiet or not. read_sdc runs each command apart, without a file, while
-# the sign-off helper's procs keep theirs, so queries made inside the helper are not counted.
+# the procs of the sourced port budget script keep theirs, so their own queries are not counted.
 set sdc_path [file normalize $sdc_file]
 set empty_queries {}
 set max_delay_sources {}

@@ -1,4 +1,4 @@
-# Clock trees, the register file clocks hung early, port delays after the tree, and hold repair
+# Clock trees and hold repair
 set corners {slow fast}
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_common.tcl]
@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
 file mkdir $reports
+file delete $reports/8_cts_summary.rpt
 
 # Register file clocks off the tree
 # The macros' clock pins are left out of tree building, so that the tree builder does not put

@@ -1,4 +1,4 @@
-# Extracted timing of every mode at both corners, and the final database and views
+# Extracted timing and the final views
 set corners {slow fast}
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_common.tcl]
@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set reports $build/reports
 set final $build/final
 file mkdir $reports $final
-file delete $reports/11_final_setup.rpt $reports/11_final_hold.rpt
+file delete $reports/11_final_setup.rpt $reports/11_final_hold.rpt $reports/11_final_summary.rpt
 
 # Parasitics
 # The platform's extraction rules hold one model, which serves both corners.

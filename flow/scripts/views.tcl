@@ -1,11 +1,17 @@
 # Liberty timing model of the routed block, one corner a session
 set corners [list $::env(VIEW_CORNER)]
 source [file join [file dirname [info script]] common.tcl]
-load_scenes 10_route 10_route
+read_db $build/10_route.odb
+
+# The model holds the functional mode, the port timing that the chip sees in operation. Each
+# corner gets a session of its own, since with both loaded the fast model takes the slow
+# clock-to-output; the constraints are read afresh, as those that a stage wrote name the slow
+# library in their driving cells.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
 read_spef $build/final/ssu.spef
 
-# The model is written from the functional mode alone, so that it holds the port timing that
-# the chip sees in operation; each corner gets its own session, since with both loaded the
-# fast model takes the slow clock-to-output.
-write_timing_model -scene func_$::env(VIEW_CORNER) -library_name ssu_$::env(VIEW_CORNER) \
-  $build/final/ssu_$::env(VIEW_CORNER).lib
+write_timing_model -library_name ssu_$::env(VIEW_CORNER) $build/final/ssu_$::env(VIEW_CORNER).lib
