@@ -57,3 +57,51 @@ sources.VSS = [["M9", 12.196, 34.150], ["M9", 12.196, 40.150], ["M9", 12.196, 46
 patch = "tests/faults/reset_output_unmasked.patch"
 command = "make reset-check"
 says = "RESET CHECK FAIL"
+
+# Clock domain crossings
+# Scan outputs come first, since a later entry would take them by their source alone.
+[[crossing]]
+scheme = "other"
+from = ["u_ring.snapshot_req", "u_ring.down_threshold"]
+to = ["scan_out"]
+reason = "scan outputs, which carry chain data only while scan_en shifts the chains in the shift mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_mux.clk_on", "u_clock_mux.wrck_on"]
+to = ["u_clock_mux.u_sync_settled.meta", "u_clock_mux.u_sync_settled.q"]
+reason = "the test clock mux holds its settled synchronizer in reset while the legs disagree, and it is released on the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.clk_grant", "u_clock_mux.clk_on", "u_mbist.done", "u_mbist.pass", "u_ring.down_ack", "u_ring.down_req", "u_ring.fetch_ack", "u_ring.fetch_req", "u_ring.snapshot_ack", "u_ring.snapshot_req"]
+reason = "request and acknowledge levels of the ring handshakes, BIST done and pass, and the test clock mux's grants, each into a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.down_clear", "u_ring.down_ordered", "u_ring.down_threshold", "u_ring.snapshot_old", "u_ring.snapshot_dropped"]
+reason = "configuration and counter snapshots held stable while their request is high, and taken only once the synchronized request or acknowledge has arrived"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_sync_core.meta", "u_sync_core.q", "u_sync_rst.meta", "u_sync_rst.q"]
+reason = "the core reset pin asserts at once and is released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_sync_ring_reset.meta", "u_ring.u_sync_ring_reset.q"]
+reason = "the ring reset pin asserts at once and is released through its synchronizer"
+
+
+[[crossing]]
+scheme = "other"
+from = ["wrstn"]
+reason = "wrstn grants clk at the test clock mux at once; the wrck leg's clock gate latch holds a running high phase, and the core is held in reset until the mux has settled"
+
+[[crossing]]
+scheme = "other"
+from = ["u_probe.answer_replay[0]"]
+to = ["wr_so"]
+reason = "wr_so shows the last boundary cell only under the serial boundary instructions, when the cell is clocked by wrck; every other instruction selects another register"
