@@ -14,6 +14,7 @@ trial synthesis, 8 slots  synthesis     -105  -30,748 n/a   n/a      n/a 11,321
 first trial, earlier RTL  placement     +65.2 0       +2.8  0.099    n/a 12,634
 first placement           placement     +61.1 0       +27.7 0.100    n/a 12,895
 first route               GDS, sign-off +89.0 0       +8.0  46       0   12,655
+route with the fixes      GDS, sign-off +44.8 0       +9.7  48       0   12,608
 ========================= ============= ===== ======= ===== ======== === ======
 
 Synthesis slacks count wires by fan-out alone. Synthesis area is by Liberty,
@@ -32,3 +33,7 @@ Records:
   find, and early sign-off on the placed DEF.
 * ``first_route.rst``: clock tree, register file clocks, routing, GDS and
   the first whole sign-off.
+* ``second_signoff.rst``: the whole sign-off on the renamed nets, its two
+  failures and what followed.
+* ``route_signoff.rst``: the route with the fixes that sign-off asked for,
+  and its sign-off.

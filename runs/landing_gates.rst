@@ -34,10 +34,14 @@ overlaps                     a macro overlaps another macro or a placed cell
 supply pins                  a power or ground pin of any instance is not on
                              VDD or VSS
 grid                         ``check_power_grid`` fails on VDD or VSS
+names                        an instance and a net share a name, which a
+                             Verilog netlist cannot hold
 ============================ ==================================================
 
-On the current design all 50 items pass (10 items in each of 5 modes), in
-about 15 s.
+The names gate came later, after the first sign-off of a routed design
+stopped on such a name (``first_route.rst``); on that placement it reported
+525 of them. On the current design all 55 items pass (11 in each of the 5
+modes), in about 15 s.
 
 Faults
 ------

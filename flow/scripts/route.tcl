@@ -10,8 +10,12 @@ file mkdir $reports
 set_routing_layers -signal $signal_layers -clock M4-M7
 
 # Antennas
-# The technology has no antenna rules on ASAP7, so this is a check that must stay empty.
-check_antennas -report_file $reports/10_antenna.rpt
+# The ASAP7 technology LEF has no antenna rules and the library no diode, so there is nothing
+# to repair; the check stays, and stops the flow should rules ever appear.
+set antennas [check_antennas -report_file $reports/10_antenna.rpt]
+if {$antennas > 0} {
+  error "route: $antennas antenna violations on the global routes"
+}
 
 # Detailed routing
 detailed_route -output_drc $reports/10_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
