@@ -81,6 +81,11 @@ Sign-off
     PASS  gatesim      24 of 24 items passed, 2098 s
     PASS  ir           2 of 2 items passed, 2224 s
 
+Power of the densest workload came to 42.2 mW with the macros' 1.2 mW each,
+and the static drop to 10.2 mV on VDD (1.45%) and 10.4 mV on VSS (1.49%),
+against the 2.4% that the workload may drop; both rest on the macros'
+estimates.
+
 The slack failures are a change of the constraints during the run, not of
 the layout. The first route's constraints had two bounds for the wrapper's
 serial port: one from its inputs to clk and one from clk to ``wr_so``.
@@ -99,8 +104,27 @@ synchronizers, the clock mux handshakes, the ring and BIST handshakes, and
 Listing the crossings and their schemes belongs with the RTL and is not a
 layout matter.
 
-Not checked yet: slack in capture and bist with the corrected constraints,
-and the constraint audits of the whole run (sdc, constrained, exceptions,
-clocks), which had not finished when this record was written. Figures that
-involve the register files rest on their typical-only view and are
-estimates.
+The whole run was stopped after 69 minutes. Every check above had ended,
+but the constraint audits of the five modes (which feed sdc, constrained,
+exceptions and clocks) had written about half of what the same audits write
+on the placed design, and were slowing down. With the corrected constraints,
+``signoff run --only slack,clocks`` then timed every mode and corner again on
+the same database:
+
+::
+
+    FAIL  slack        120 of 122 items passed, 763 s
+            fail pending/output_setup/capture/*: nothing fails under the pending row
+            ssu:slack:output_setup/capture/*: remove the row
+            fail pending/output_setup/bist/*: nothing fails under the pending row
+            ssu:slack:output_setup/bist/*: remove the row
+
+All 120 timing items pass; the two failures are the pending rows written
+after the whole run, which now cover nothing and must go.
+
+Not checked: sdc, constrained, exceptions and clocks on the routed design,
+whose audits did not finish in either run (the early sign-off covers the
+first three on the placed design). The port register spread above comes from
+the flow's own report on the extracted design, not from sign-off's clocks
+check. Figures that involve the register files rest on their typical-only
+view and are estimates.
