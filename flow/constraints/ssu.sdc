@@ -96,7 +96,12 @@ dict for {register value} [dict get $wrapper_state $mode] {
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
 # Ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's Liberty view leaves the drive to the chip's own constraints, or every arc of the
+# view would carry this buffer's delay on top of the chip's driver, so views.tcl sets
+# ssu_timing_model before reading this file.
+if {![info exists ::ssu_timing_model]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
