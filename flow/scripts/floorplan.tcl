@@ -27,9 +27,9 @@ set core_area [expr {$cell_area / $utilization}]
 set core_width [expr {$site_width * round(sqrt(2.0 * $core_area) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 
-# Once the RTL is frozen, the outline is written here as {width height} and no longer follows
-# the netlist.
-set frozen_core {}
+# The RTL is frozen, so the outline no longer follows the netlist. These are the width and
+# height that the rule above gave for the frozen netlist (10,577.48 um2 at 51.94%).
+set frozen_core {201.690 100.980}
 if {[llength $frozen_core]} {
   lassign $frozen_core core_width core_height
 }
