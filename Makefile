@@ -17,7 +17,7 @@ include model/model.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench function early ci ci-function ci-layout check-vt signoff clean
+.PHONY: all lint bench function early ci ci-function ci-layout check-vt handoff signoff clean
 
 all: place
 
@@ -58,9 +58,15 @@ check-vt: $(FLOW_BUILD)/final/ssu.def
 	$(call place_route,check_vt.tcl,check_vt)
 	@cat $(FLOW_BUILD)/check_vt.rpt
 
+# Hand-off views: DEF, GDS, LEF, netlist, SPEF, an SDC for each mode and Liberty at both corners
+handoff: final gds views
+	@ls $(FLOW_BUILD)/final
+
 # Whole sign-off: every stage to GDS, the project's own checks, then the command
-signoff: gds check-floorplan check-vt reset-check scan-shift
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+SIGNOFF_ARGS ?=
+signoff: handoff check-floorplan check-vt reset-check scan-shift
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/*

@@ -1,6 +1,7 @@
 include = "signoff/ssu.limits.toml"
 design = "design.json"
-patience = 3
+# The constraint audits trace each of about 3,000 ports on the routed design, one by one.
+patience = 8
 
 [files]
 synth = "build/ssu/1_synth.v"
