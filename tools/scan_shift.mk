@@ -33,7 +33,7 @@ define scan_shift_run
 	@grep -E "^chain|^length|^shifted|SCAN SHIFT|listing|WIR" $(3)/scan_shift.log || tail -20 $(3)/scan_shift.log
 endef
 
-scan-shift: $(SCAN_MODELS)
+scan-shift: $(SCAN_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_BUILD)/run)
 	@test "$$(cat $(SCAN_BUILD)/run/exit_code)" = 0
 	@grep -q "SCAN SHIFT PASS" $(SCAN_BUILD)/run/scan_shift.log
@@ -43,7 +43,7 @@ scan-shift: $(SCAN_MODELS)
 SCAN_FAULT_CHAIN    ?= 5
 SCAN_FAULT_POSITION ?= 200
 
-scan-shift-fault: $(SCAN_MODELS)
+scan-shift-fault: $(SCAN_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(SCAN_BUILD)/fault
 	python3 tests/faults/scan_skip_flop.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_FAULT_CHAIN) $(SCAN_FAULT_POSITION) \
 	  $(SCAN_BUILD)/fault/ssu.v
