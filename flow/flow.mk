@@ -105,6 +105,8 @@ $(FLOW_BUILD)/6_scan_stitch.odb: $(FLOW_BUILD)/6_scan_stitch.inputs
 
 $(FLOW_BUILD)/6_scan_stitch.def: $(FLOW_BUILD)/6_scan_stitch.odb ;
 
+$(FLOW_BUILD)/6_scan_chains.tsv: $(FLOW_BUILD)/6_scan_stitch.odb ;
+
 # Placement with repair
 $(FLOW_BUILD)/7_place.inputs: $(FLOW_BUILD)/6_scan_stitch.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_COMMON) flow-stamps
 	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
@@ -141,6 +143,8 @@ $(FLOW_BUILD)/11_final.inputs: $(FLOW_BUILD)/10_route.odb $(FLOW_SCRIPTS)/final.
 
 $(FLOW_BUILD)/final/ssu.def: $(FLOW_BUILD)/11_final.inputs
 	$(call place_route,final.tcl,11_final)
+
+$(FLOW_BUILD)/final/ssu.v $(FLOW_BUILD)/final/ssu.lef $(FLOW_BUILD)/final/ssu.spef: $(FLOW_BUILD)/final/ssu.def ;
 
 # GDS: the final DEF with the cell libraries' layouts. The register file ships no layout, so
 # it stays an empty cell, as its LEF abstract stands for it.
