@@ -13,18 +13,17 @@ themselves in the interface specification.
 Outline
 -------
 
-The outline is computed from the synthesized area at 52% utilization and is
-fixed at RTL freeze. Until then it follows the netlist, so the figures below
-are those of the first placement run.
+The outline was computed from the synthesized area at 52% utilization and
+is fixed since RTL freeze.
 
 =============================== ===============================================
-item                            first placement run
+item                            value
 =============================== ===============================================
-die                             211.63 x 108.00 um
-core                            207.31 x 103.68 um, 2.16 um inside the die edge
-rows                            384 rows of 0.27 um
-cells and macros (LEF area)     11,175 um2
-macros                          13 along the north edge from x = 69.88 um
+die                             206.01 x 105.30 um (21,693 um2)
+core                            201.69 x 100.98 um, 2.16 um inside the die edge
+rows                            374 rows of 0.27 um
+cells and macros at the start   10,577 um2 by LEF (51.9% of the core)
+macros                          13 along the north edge of the core
 signal layers                   M1 to M7
 power layers                    M8 and M9, power only
 =============================== ===============================================
@@ -38,16 +37,15 @@ Pins
 =============================== ===== ======= ==================
 group                           pins  edge    x (um)
 =============================== ===== ======= ==================
-sequencer                       1100  south   2.66 to 79.94
-DTLB                            1105  south   80.01 to 157.64
-L1 store pipe                   616   south   157.71 to 200.95
-load probes                     114   south   201.02 to 208.97
-wrapper, ring, scan, clock and  82    north   2.67 to 68.30
+sequencer                       1100  south   2.67 to 77.82
+DTLB                            1105  south   77.90 to 153.42
+L1 store pipe                   616   south   153.48 to 195.56
+load probes                     114   south   195.61 to 203.34
+wrapper, ring, scan, clock and  82    north   2.67 to 62.69
 reset
 =============================== ===== ======= ==================
 
-The south pins stand 70.3 nm apart and the north pins 810 nm apart (first
-placement run). On each edge the pins take M3, M5 and M7 in turn from the
+The south pins stand 68.4 nm apart and the north pins 741 nm apart. On each edge the pins take M3, M5 and M7 in turn from the
 west end, so pins on one layer are three places apart. They sit on the die
 edge.
 
@@ -97,12 +95,22 @@ across it. Setup uncertainty is 40 ps and hold uncertainty 8 ps on every
 clock, with 5% on-chip variation.
 
 One clock tree drives everything behind the test clock mux. The port
-registers get a branch of their own, which the clock tree will balance within
-62 ps (5% of the period) of its mean. The port budgets below are measured
-from the mean arrival of the clock at the block's registers, so the chip's
-clock to the neighbours has to be balanced against the block's insertion
-delay. That delay will be known once the clock tree exists, and the Liberty
-model will carry it.
+registers get a branch of their own, balanced within 5% of the period of its
+mean. The port budgets below are measured from the mean arrival of the clock
+at the block's registers, so the chip's clock to the neighbours has to be
+balanced against the block's insertion delay, which the Liberty views carry.
+
+=========== ====================== ======================= =====================
+corner      mean at port registers spread from the mean    register file clocks
+=========== ====================== ======================= =====================
+SS          325.8 ps               16.0 ps at most         57.6 to 65.1 ps early
+FF          201.2 ps               9.0 ps at most          41.2 to 49.1 ps early
+=========== ====================== ======================= =====================
+
+These are the 2,935 port registers of the extracted final design in the
+functional mode (release run). The register file clock pins are hung ahead of
+the mean register on purpose, to meet their hold time without a buffer on
+each input.
 
 Resets
 ------
@@ -222,8 +230,11 @@ VSS    16    12.8            1.83%
 ====== ===== =============== =================
 
 These are estimates, because the macro power rests on its typical model.
-The densest workload is planned at about 41 mW at the typical corner, also
-an estimate. No power analysis of the placed design has run yet.
+On the routed design, the densest workload (the dense window of the
+testbench's workload run) takes 42.2 mW at the typical corner with 1.2 mW
+for each macro, and the static drop with the bump feed above is 1.45% on VDD
+and 1.49% on VSS, against the 2.4% that the workload may drop. Both are
+estimates for the same reason.
 
 Register file macros
 --------------------
@@ -250,24 +261,32 @@ the power that the grid is sized for (estimate).
 Hand-off views
 --------------
 
-The final stage of the flow (``make final`` and ``make gds``) writes the views
-to ``build/ssu/final/``. No run has been routed yet, so none of them exists.
+``make handoff`` writes the views to ``build/ssu/final/`` from the routed
+database, and ``make signoff`` builds them before the sign-off run.
 
 ===================== =================================== =========================================
-view                  file                                status
+view                  file                                contents
 ===================== =================================== =========================================
-GDS                   ``ssu.gds``                         to come, merged after the final stage
-LEF abstract          ``ssu.lef``                         to come, from the final stage
-Liberty timing model  none yet                            to come, no stage writes it yet
-netlist               ``ssu.v``                           to come. The synthesized netlist and the
-                                                          placed DEF exist now
-SPEF                  ``ssu.spef``                        to come, from the final stage
-SDC, one per mode     ``ssu_<mode>.sdc``                  to come. The source constraints
-                                                          (``flow/constraints/ssu.sdc``) cover all
-                                                          five modes now
-scan chain listing    ``build/ssu/6_scan_chains.tsv``     exists for the first placement run and is
-                                                          rewritten at every layout run
+GDS                   ``ssu.gds``                         the routed block with the cell layouts;
+                                                          the register file is an empty cell
+LEF abstract          ``ssu.lef``                         outline, pins on M3, M5 and M7, supply
+                                                          pins on M9, obstructions on every layer
+Liberty timing model  ``ssu_slow.lib``, ``ssu_fast.lib``  the functional mode at SS and FF, each
+                                                          corner written in a session of its own
+netlist               ``ssu.v``                           the final netlist without fill and tap
+                                                          cells
+SPEF                  ``ssu.spef``                        the extracted parasitics of every net
+SDC, one per mode     ``ssu_<mode>.sdc``                  the constraints of each mode as the
+                                                          final stage read them
+DEF                   ``ssu.def``                         the routed design, as sign-off reads it
+scan chain listing    ``build/ssu/6_scan_chains.tsv``     each chain's flops in shift order, with
+                                                          clock branch and inversion count
 ===================== =================================== =========================================
+
+The Liberty views time each port against ``clk`` and include the block's
+insertion delay. They carry no driving cell of the inputs, so the chip's own
+driver is counted once. The views are not committed, because they change
+with every layout run.
 
 The five modes are func, shift (scan shift at 100 MHz), capture (at-speed
 capture at 800 MHz), bist and serial (the core on ``wrck``). The source
@@ -277,15 +296,12 @@ is not set).
 Known limits
 ------------
 
-* The outline is not frozen yet and follows the synthesized area.
-* No clock tree or routing exists. Timing so far comes from placement with
-  ideal clocks (setup slack +61.1 ps in the functional mode at the slow
-  corner, first placement run), and hold at the fast corner has not been
-  checked. The insertion delay and the skew at the port registers are still
-  unknown.
 * Every figure that involves the register files is an estimate, because
   their only Liberty view is typical.
 * The bump map is our assumption until the chip confirms it.
 * The memory BIST can draw more power than the grid is sized for
   (estimate).
 * The macro has no layout in the GDS.
+* ``wr_so`` shows the last boundary register through gates whose select
+  the timer cannot resolve outside the serial instructions, so the
+  constraints bound that path from ``clk`` instead of ignoring it.

@@ -395,8 +395,15 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle at 52% starting utilization, fixed at RTL
-freeze from the measured area, with a core near 197 x 98 um by planning
-estimate. Signals use M1 to M7, and M8 and M9 carry only power.
+freeze from the measured area. The frozen netlist has 10,577 um2 of cells and
+macros by LEF, so the core is 201.69 x 100.98 um (51.9% at the start) and
+the die, with a 2.16 um margin on each side, 206.01 x 105.30 um, or
+21,693 um2. The planning estimate was a core near 197 x 98 um. Signals use
+M1 to M7, and M8 and M9 carry only power.
+
+The RTL is frozen at the netlist of 66,496 cells and 11,871 registers. From
+now on an RTL change needs a reason from a report, a review or a failing
+test, and the outline stays as it is unless the change no longer fits it.
 
 The 2935 functional pins lie on the south edge, the interfaces running west
 to east as sequencer, DTLB, L1 and probes. Inside an interface the pins are
