@@ -611,9 +611,15 @@ module ssu
 `ifndef SYNTHESIS
   // Checks
   // The DTLB cannot be stalled, so a translated micro-op must find the merge
-  // stage done with the one before it.
+  // stage done with the one before it. From an unknown start the first clock
+  // edge can come before the reset has acted, so the check waits until it has
+  // seen the reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!cfl_valid || (u_merge.remain_q == '0 && u_merge.lines_q == '0))
         else $error("translated micro-op meets a busy merge stage");
     end

@@ -381,17 +381,23 @@ module ssu_agu
 `ifndef SYNTHESIS
   // Checks
   // An answer must never arrive while the matrix and merge still need the
-  // previous micro-op's slot fields.
+  // previous micro-op's slot fields. From an unknown start the first clock
+  // edge can come before the reset has acted, so the checks wait until they
+  // have seen the reset.
   logic [3:0] xlt_left;
   logic [3:0] xlt_needed;
+  logic       checks_armed = 1'b0;
 
   assign xlt_needed = xlt_valid ? ((xlt_lines > 5'(PASSES)) ? 4'(xlt_lines - 5'd1) : 4'(PASSES - 1)) : xlt_left;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       xlt_left <= 4'd0;
+      checks_armed <= 1'b1;
     end else begin
       xlt_left <= (xlt_needed != 4'd0) ? xlt_needed - 4'd1 : 4'd0;
+    end
+    if (!core_reset && checks_armed) begin
       assert (!wait2_valid || xlt_needed == 4'd0)
         else $error("DTLB answer meets a micro-op still in the matrix or merge");
       assert (credits <= 6'(CREDITS))
