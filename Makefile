@@ -17,7 +17,7 @@ include model/model.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench function early ci ci-function ci-layout check-vt handoff signoff clean
+.PHONY: all lint bench function early ci ci-function ci-layout check-vt handoff picture signoff clean
 
 all: place
 
@@ -61,6 +61,11 @@ check-vt: $(FLOW_BUILD)/final/ssu.def
 # Hand-off views: DEF, GDS, LEF, netlist, SPEF, an SDC for each mode and Liberty at both corners
 handoff: final gds views
 	@ls $(FLOW_BUILD)/final
+
+# Layout picture for the README: registers coloured by unit, other cells grey, macros black
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+picture: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/picture.py
+	$(PYTHON_KLAYOUT) $(FLOW_SCRIPTS)/picture.py $< runs/layout.png
 
 # Whole sign-off: every stage to GDS, the project's own checks, then the command
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
