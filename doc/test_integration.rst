@@ -153,18 +153,18 @@ The chains are stitched by placement at every layout run, so their
 membership and order change from run to run. The scan stitching stage writes
 the listing of each run to ``build/ssu/6_scan_chains.tsv``, and the listing
 delivered with the hand-off views is the one of the run that produced them.
-The figures below come from the first placement run.
+The figures below come from the signed-off layout (clean-checkout run).
 
 =================================== ==========================
-figure                              first placement run
+figure                              signed-off layout
 =================================== ==========================
 scan flops                          11,747
 chains                              32
 length                              367 (29 chains), 368 (chains 11, 23 and 31)
 imbalance                           1 flop, 0.3%
-boundary cells in the chains        2,935, in 20 chains
-``ring_clk`` cells                  92, at the end of chains 3 and 19
-lockup latches                      21
+boundary cells in the chains        2,935, in 26 chains
+``ring_clk`` cells                  92, at the end of chains 3 and 7
+lockup latches                      27
 shift cycles per load               368 (3.68 us at 100 MHz)
 =================================== ==========================
 
@@ -184,8 +184,8 @@ column          meaning
                 cell included
 =============== ================================================================
 
-The core clock's root is the test clock mux's merge gate, which appears under
-its netlist name (``cell:_081370_`` in the first placement run). Its
+The core clock's root is the test clock mux's merge gate,
+``cell:u_clock_mux.u_merge``. Its
 flops are split into the ``boundary`` branch (the port registers, which get
 a clock branch of their own) and the ``core`` branch. Within a chain the
 flops of one branch stand together, with the boundary cells first and the
@@ -200,7 +200,7 @@ low, so it holds the data for the half cycle in which the later branch may
 still be sampling. A latch adds no shift cycle and does not invert. It is
 not a row of the listing. Its instance is named
 ``scan_lockup_<chain>_<position>`` and it sits just before the cell at that
-position (``scan_lockup_0_289`` in the first placement run).
+position (``scan_lockup_0_297`` in the signed-off layout).
 
 Inversions
 ~~~~~~~~~~
@@ -212,7 +212,7 @@ value at its D input, and QN carries the complement. Take a cell whose
 ``scan_in[k]`` is stored in the cell inverted i - 1 times, and the value that
 the cell holds leaves ``scan_out[k]`` inverted n - i + 1 times.
 
-Take chain 0 of the first placement run, with n = 367. The cell at position
+Take chain 0 of the signed-off layout, with n = 367. The cell at position
 0 (i = 1) is loaded straight and unloads inverted. The cell at position 1
 (i = 2) is loaded inverted and unloads straight. A flush pattern through
 chain 0 comes out inverted, while one through chain 11 (n = 368) comes out
@@ -225,7 +225,7 @@ What is scanned
 
 Every flop on ``clk`` (through the test clock mux) and on ``ring_clk`` is a
 scan flop, with these exceptions, which are kept as plain flops (124 in the
-first placement run):
+signed-off layout):
 
 ===== =====================================================================
 flops registers left out of the chains
