@@ -151,3 +151,48 @@ no port-level test can catch them, so none was added:
 * the conflict stage's active mask reloaded every cycle. Its input is a
   register that loads only one cycle ahead of each translated micro-op, so
   every extra load writes the value that the mask already holds.
+
+Second run, after the change to the RTL checks
+----------------------------------------------
+
+Commit 57f3fee changed only the simulation checks in ``ssu`` and
+``ssu_agu``, which had fired from a random start, and the synthesized
+netlist stayed byte for byte the same. ``make -j3 signoff`` then ran again
+from a fresh clone, this time inside the project's folder so that the lock
+is compared, and without ``--record`` so that the record check compares with
+``runs/signoff.csv``. The flow gave the same DEF as the first run, and the
+own checks passed again. By the time this record was written the sign-off
+had passed 23 checks, lock among them, and had failed none:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 97 s
+    PASS  design       14 of 14 items passed, 100 s
+    PASS  size         2 of 2 items passed, 108 s
+    PASS  structure    7 of 7 items passed, 132 s
+    PASS  grid         7 of 7 items passed, 143 s
+    PASS  bench        17 of 17 items passed, 172 s
+    PASS  coverage     3 of 3 items passed, 581 s
+    PASS  equiv        6 of 6 items passed, 790 s
+    PASS  lvs          7 of 7 items passed, 805 s
+    PASS  crossings    16 of 16 items passed, 1067 s
+    PASS  rtl          7 of 7 items passed, 1139 s
+    PASS  macros       7 of 7 items passed, 1601 s
+    PASS  power        5 of 5 items passed, 1951 s
+    PASS  parasitics   3 of 3 items passed, 1984 s
+    PASS  electrical   31 of 31 items passed, 1987 s
+    PASS  slack        120 of 120 items passed, 1997 s
+    PASS  corners      20 of 20 items passed, 1999 s
+    PASS  drc          3 of 3 items passed, 2150 s
+    PASS  routing      6 of 6 items passed, 2156 s
+    PASS  gatesim      24 of 24 items passed, 2210 s
+    PASS  ir           2 of 2 items passed, 2276 s
+    PASS  mutants      2 of 2 items passed, 2527 s
+
+The constraint audits, which feed sdc, constrained, exceptions and clocks,
+had finished in func, capture and shift and were still running in bist and
+serial, so those four checks, goals, faults and record of this second run
+are not reported here. The signed-off figures remain those of the first
+run above; the layout, constraints and netlist of the two runs are the
+same.
