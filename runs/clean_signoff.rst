@@ -190,9 +190,18 @@ had passed 23 checks, lock among them, and had failed none:
     PASS  ir           2 of 2 items passed, 2276 s
     PASS  mutants      2 of 2 items passed, 2527 s
 
-The constraint audits, which feed sdc, constrained, exceptions and clocks,
-had finished in func, capture and shift and were still running in bist and
-serial, so those four checks, goals, faults and record of this second run
-are not reported here. The signed-off figures remain those of the first
-run above; the layout, constraints and netlist of the two runs are the
-same.
+It ended after 2 hours 37 minutes:
+
+::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       52 of 52 items passed, 9391 s
+    PASS  constrained  40 of 40 items passed, 9393 s
+    PASS  sdc          49 of 49 items passed, 9412 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 15 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ssu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+So commit 57f3fee is signed off too, with the lock compared and every figure
+within 2% of ``runs/signoff.csv``.
