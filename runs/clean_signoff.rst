@@ -194,7 +194,7 @@ It ended after 2 hours 37 minutes:
 
 ::
 
-    PASS  exceptions   3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed, 9388 s
     PASS  clocks       52 of 52 items passed, 9391 s
     PASS  constrained  40 of 40 items passed, 9393 s
     PASS  sdc          49 of 49 items passed, 9412 s
