@@ -210,15 +210,27 @@ module ssu_wrapper #(
   end
 
   // Serial output
+  logic serial_out;
+
   always_comb begin
     if (wr_select_wir) begin
-      wr_so = wir_shift_stage[0];
+      serial_out = wir_shift_stage[0];
     end else if (select_wbr) begin
-      wr_so = wbr_so;
+      serial_out = wbr_so;
     end else if (select_status) begin
-      wr_so = status[0];
+      serial_out = status[0];
     end else begin
-      wr_so = bypass;
+      serial_out = bypass;
+    end
+  end
+
+  // wr_so is launched on the falling edge of wrck, as IEEE 1500 asks of WSO, so the next
+  // core's wrapper on the same wrck keeps half a period of margin against clock skew.
+  always_ff @(negedge wrck or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_so <= 1'b0;
+    end else begin
+      wr_so <= serial_out;
     end
   end
 

@@ -140,18 +140,10 @@ set_output_delay {*}$ring_reference -min 0 [get_ports ring_so]
 set wrapper_inputs [get_ports {wr_select_wir wr_shift wr_capture wr_update wr_si}]
 set_input_delay {*}$wrck_reference -max [expr {0.4 * $wrck_period}] $wrapper_inputs
 set_input_delay {*}$wrck_reference -min 0 $wrapper_inputs
+# wr_so leaves a register on the falling edge of wrck, so the port keeps half a period against
+# the next wrapper's rising edge; the budget outside is still 40% of the period.
 set_output_delay {*}$wrck_reference -max [expr {0.4 * $wrck_period}] [get_ports wr_so]
 set_output_delay {*}$wrck_reference -min 0 [get_ports wr_so]
-
-# Outside the serial instructions wr_so shows the WBY, WIR or BIST status, never the boundary
-# register, but the netlist merges the select into AO and OA gates that case analysis of the
-# instruction cannot resolve, so the timer sees the last boundary cell on clk reach wr_so.
-# That path crosses from clk to wrck and keeps a crossing's bound, counted on top of the
-# port's own 40% of the wrck period outside.
-if {$mode ne "serial"} {
-  set wrapper_crossing [expr {0.4 * $wrck_period + $core_period}]
-  set_max_delay -ignore_clock_latency $wrapper_crossing -from [get_clocks clk] -to [get_ports wr_so]
-}
 
 # Wrapper parallel port
 set scan_budget [expr {0.4 * ($mode eq "serial" ? $wrck_period : $core_period)}]

@@ -4,11 +4,11 @@
 # get their gates. Layout and sign-off never read this file.
 create_clock -name core_clk -period 1250 [get_pins u_clock_mux.u_merge/Y]
 
-# Core clock to wr_so
-# The constraints bound clk to wr_so for the last boundary cell, whose select the netlist merges
-# into gates that case analysis cannot resolve. core_clk replaces clk behind the mux, so the same
-# bound is repeated for it, or synthesis reads an 8 ns miss there and gives up on the rest.
-set_max_delay -ignore_clock_latency 9250 -from [get_clocks core_clk] -to [get_ports wr_so]
+# Core clock to wrck
+# core_clk replaces clk behind the mux, so it gets the bound that the layout constraints give
+# every clk to wrck crossing (the last boundary cell reaches the wr_so register that way).
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to [get_clocks wrck]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks wrck]
 
 # Wrapper serial inputs to the core
 # These inputs reach core registers only under the serial boundary instructions, when the mux
