@@ -112,3 +112,16 @@ max = 4
 [[goal]]
 figure = "bench_wrapper_cycles"
 max = 19999
+
+# Outline, fixed at RTL freeze: a 2:1 rectangle at 52% starting utilization
+# of the frozen netlist's cells and macros (20,367 um2 of core); the die keeps
+# a narrow margin round the core, so about 21,700 um2
+[[goal]]
+figure = "die_area_um2"
+max = 21750
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
