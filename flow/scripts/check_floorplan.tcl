@@ -34,18 +34,64 @@ set core_ury [microns [$core yMax]]
 set core_width [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 set die [$block getDieArea]
+set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 
 # Outline
-# The core is a 2:1 rectangle within a row, at 52% of the synthesized area within a point.
-result [expr {abs($core_width - 2 * $core_height) <= 0.27 * 2}] \
-  [format "core %.2f x %.2f um is 2:1" $core_width $core_height]
+# The die is a 2:1 rectangle on the row grid, and the core inside it holds the synthesized area
+# at 52% within a point.
+result [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die dx] == 2 * [$die dy]}] \
+  [format "die %.3f x %.3f um is 2:1" $die_width $die_height]
+result [expr {abs($die_height / 0.27 - round($die_height / 0.27)) < 1e-6}] \
+  [format "die height %.3f um is a whole number of rows" $die_height]
+result [expr {$core_llx > 0 && $core_lly > 0 && $core_urx < $die_width && $core_ury < $die_height}] \
+  [format "core %.3f x %.3f um inside the die" $core_width $core_height]
 set outline [open $build/2_floorplan_outline.tsv]
 gets $outline
 lassign [split [gets $outline] \t] synthesized_area
 close $outline
 set start [expr {$synthesized_area / ($core_width * $core_height)}]
 result [expr {abs($start - 0.52) <= 0.01}] [format "starting utilization %.1f%% (52%%)" [expr {100 * $start}]]
+
+# Bumps
+# Every feed point of the drop analysis lies on the M9 straps under a 25 um pad of the bump
+# array: a 50 um pitch, the die's centre between four sites, VDD and VSS alternating as a
+# checkerboard with VDD at the south-west site.
+set bump_pitch 50.0
+set pad 25.0
+set first_x [expr {fmod($die_width / 2 - $bump_pitch / 2, $bump_pitch)}]
+set first_y [expr {fmod($die_height / 2 - $bump_pitch / 2, $bump_pitch)}]
+set config [expr {[info exists ::env(CHECK_POWER_CONFIG)] ? $::env(CHECK_POWER_CONFIG) : "signoff/ssu.toml"}]
+set toml [open $config]
+set points [dict create VDD {} VSS {}]
+while {[gets $toml line] >= 0} {
+  if {[regexp {^sources\.(VDD|VSS) = (.*)$} $line -> net list]} {
+    dict set points $net [regexp -all -inline {\[\"M9\", [0-9.]+, [0-9.]+\]} $list]
+  }
+}
+close $toml
+foreach net {VDD VSS} {
+  set off 0
+  set sites {}
+  foreach point [dict get $points $net] {
+    regexp {([0-9.]+), ([0-9.]+)} $point -> x y
+    set column [expr {round(($x - $first_x) / $bump_pitch)}]
+    set row [expr {round(($y - $first_y) / $bump_pitch)}]
+    set site_x [expr {$first_x + $column * $bump_pitch}]
+    set site_y [expr {$first_y + $row * $bump_pitch}]
+    set rail [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    if {abs($x - $site_x) > $pad / 2 || abs($y - $site_y) > $pad / 2 || $rail ne $net ||
+        $site_x < 0 || $site_x > $die_width || $site_y < 0 || $site_y > $die_height} {
+      incr off
+    } else {
+      lappend sites "$column,$row"
+    }
+  }
+  set sites [lsort -unique $sites]
+  result [expr {[llength [dict get $points $net]] > 0 && $off == 0}] \
+    [format "%d %s feed points under %d bumps of the %.0f um array, %d off it" \
+      [llength [dict get $points $net]] $net [llength $sites] $bump_pitch $off]
+}
 
 # Utilization of the placed design
 set cell_area 0.0

@@ -12,11 +12,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline
-# The core is a 2:1 rectangle at 52% utilization of the synthesized cells and macros.
+# The die is a 2:1 rectangle on the row grid, and the core inside it holds the synthesized cells
+# and macros at 52%. Rows are 0.27 um and sites 0.054 um, so a die of n rows by 2n row heights
+# is exactly 2:1 on both grids.
 set utilization 0.52
 set site_width 0.054
 set row_height 0.27
-set core_margin 2.16
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -26,25 +27,32 @@ foreach inst [$block getInsts] {
 set core_area [expr {$cell_area / $utilization}]
 set core_width [expr {$site_width * round(sqrt(2.0 * $core_area) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set margin_rows 6
 
-# The RTL is frozen, so the outline no longer follows the netlist. These are the width and
-# height that the rule above gave for the frozen netlist (10,577.48 um2 at 51.94%).
-set frozen_core {201.690 100.980}
-if {[llength $frozen_core]} {
-  lassign $frozen_core core_width core_height
+# The RTL is frozen, so the outline no longer follows the netlist. These are the core and the
+# die that the rule above gave for the frozen netlist (10,577 um2 of cells and macros at 51.9%):
+# 386 rows of die, and a core one site narrower than the 2:1 core first frozen, so that its
+# side margins are whole sites.
+set frozen_outline {201.636 100.980 208.440 104.220}
+if {[llength $frozen_outline]} {
+  lassign $frozen_outline core_width core_height die_width die_height
+} else {
+  set die_height [expr {$core_height + 2 * $margin_rows * $row_height}]
+  set die_width [expr {2 * $die_height}]
 }
-puts [format "Floorplan: cells and macros %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+set core_llx [expr {$site_width * round(($die_width - $core_width) / 2 / $site_width)}]
+set core_lly [expr {$row_height * round(($die_height - $core_height) / 2 / $row_height)}]
+puts [format "Floorplan: cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $core_width $core_height $die_width $die_height]
 set outline [open $build/2_floorplan_outline.tsv w]
 puts $outline "synthesized_area_um2\tcore_width_um\tcore_height_um\tutilization"
 puts $outline [format "%.2f\t%.3f\t%.3f\t%.4f" $cell_area $core_width $core_height \
   [expr {$cell_area / ($core_width * $core_height)}]]
 close $outline
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_llx $core_lly [expr {$core_llx + $core_width}] [expr {$core_lly + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]

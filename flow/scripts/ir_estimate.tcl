@@ -59,24 +59,26 @@ puts [format "IR estimate: %d cells at %.1f mW, %d macros at %.2f mW each" \
   $index $logic_mw [llength $macros] $macro_mw]
 
 # Bumps
-# Each rail has bumps 50 um apart in both directions, and the two rails interleave as a
-# checkerboard 25 um apart, centred on the die. A bump feeds its net's M9 straps under a
-# 16 um pad.
+# The bump array has a 50 um pitch, and neighbouring bumps of either rail stand 50 um apart,
+# VDD and VSS alternating as a checkerboard, so each rail's bumps are 70.7 um apart on the
+# diagonal. The block sits on the array with the die's centre between four sites, which leaves
+# the same margin on opposite edges. A pad is 25 um, half the pitch, as usual for the array.
 set bump_pitch 50.0
-set pad 16.0
+set pad 25.0
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
-set half [expr {$bump_pitch / 2}]
-set first_x [expr {fmod($die_width / 2 - $half / 2, $half)}]
-set first_y [expr {fmod($die_height / 2 - $half / 2, $half)}]
+set first_x [expr {fmod($die_width / 2 - $bump_pitch / 2, $bump_pitch)}]
+set first_y [expr {fmod($die_height / 2 - $bump_pitch / 2, $bump_pitch)}]
 set sources [dict create VDD {} VSS {}]
-for {set column 0} {$first_x + $column * $half < $die_width} {incr column} {
-  for {set row 0} {$first_y + $row * $half < $die_height} {incr row} {
+for {set column 0} {$first_x + $column * $bump_pitch < $die_width} {incr column} {
+  for {set row 0} {$first_y + $row * $bump_pitch < $die_height} {incr row} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    dict lappend sources $net [list [expr {$first_x + $column * $half}] [expr {$first_y + $row * $half}]]
+    dict lappend sources $net [list [expr {$first_x + $column * $bump_pitch}] [expr {$first_y + $row * $bump_pitch}]]
   }
 }
+puts [format "IR estimate: bump sites from (%.2f, %.2f) um at a %.0f um pitch, %d for VDD and %d for VSS" \
+  $first_x $first_y $bump_pitch [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]
 
 # Feed points for sign-off, on each M9 strap of the net under each pad
 set points [open $build/3_ir_sources.toml w]
@@ -94,7 +96,7 @@ foreach net {VDD VSS} {
     lassign $bump x y
     foreach strap [lsort -unique -real $straps] {
       if {abs($strap - $x) <= $pad / 2} {
-        foreach offset {-6 0 6} {
+        foreach offset {-10 -5 0 5 10} {
           lappend feeds [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
         }
       }

@@ -8,16 +8,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Each strap layer carries VDD and VSS evenly spaced, half a pitch apart. The M8 and M9 mesh
-# is dense enough that every 16 um bump pad covers two straps of its own net on each layer.
+# Each strap layer carries VDD and VSS evenly spaced, half a pitch apart. M8 and M9 carry power
+# alone, so their straps take the widest metal that the rules allow (2 um, 1 um apart): four
+# bumps a rail feed the whole block, and the current spreads over these two layers.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35 -snap_to_grid
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -snap_to_grid
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -snap_to_grid
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -30,10 +31,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Register file macros
 # Their supply pins are M4 rails across the macro; M5 straps every 1.2 um join them to M6.
+# A macro draws several times the current of the logic around it, and with the core's M6 and
+# M7 straps alone it dropped 4 to 6 mV more than its neighbours in the grid estimate, so the
+# macro grid has its own denser M6 and M7 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.48 -pitch 1.2 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 0.4 -snap_to_grid
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.4 -snap_to_grid
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
