@@ -5,8 +5,10 @@ The architecture plan was reviewed before any design work by reviewers who had
 no part in writing it and were given only the requirements and the plan. They
 worked concrete cases through it step by step, recomputed its budgets and
 reported only faults that they could show. Rows R1 to R15 come from that
-review and rows S1 to S6 from a second reading of the corrected plan. Every
-fix is carried in the design specification, and no requirement was relaxed.
+review and rows S1 to S6 from a second reading of the corrected plan. Rows C1
+to C5 come from a reading of the first signed-off layout as a hand-off to the
+chip, after RTL freeze, and each change they caused names its row. Every fix is
+carried in the design specification, and no requirement was relaxed.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +191,54 @@ fix is carried in the design specification, and no requirement was relaxed.
      - The index is sign-extended to 48 bits before scaling, as the
        interface specification states.
      - ``test=malformed``
+   * - C1
+     - The drop figure rests on too many bumps. The sign-off sources held 16
+       pads a rail, with a VDD pad in every 25 um row. A bump array at the
+       required 50 um pitch, neighbours of either rail 50 um apart, puts
+       about 8 bumps over the die, 4 a rail, so the 1.45% and 1.49% measured
+       said nothing about the grid as the chip feeds it.
+     - serious
+     - Sources follow the 50 um checkerboard, with the die's centre between
+       four sites and a 25 um pad (half the pitch). M8 and M9 straps widened
+       to 2 um at 1 um spacing, and the macros get their own M6 and M7
+       straps, both chosen from the grid estimate's current map.
+     - grid estimate at the floorplan, sign-off ``ir``; the floorplan check
+       holds the sources to the array
+   * - C2
+     - ``wr_so`` changes on the rising edge of ``wrck``. With the 64 cores'
+       wrappers chained on one WRCK, a core whose WRCK arrives later than
+       this one's by more than its clock-to-``wr_so`` delay takes the new
+       bit, and the serial chain is one bit off.
+     - serious
+     - ``wr_so`` leaves a register on the falling edge of ``wrck``, reset
+       with the wrapper, as IEEE 1500 launches WSO. Bit 0 still comes out
+       first.
+     - ``test=wrapper`` (``wr_so`` changes only at falling edges, strobed
+       on rising edges), gate-level wrapper sequence
+   * - C3
+     - The outline is not 2:1. The die, which the LEF gives the chip, was
+       206.01 x 105.30 um (1.956:1), and only the core inside its margin was
+       2:1.
+     - moderate
+     - The die is 208.44 x 104.22 um, exactly 2:1 on the row grid, with the
+       frozen core of 201.64 x 100.98 um at 51.9% inside it.
+     - sign-off goals ``die_area_um2`` and ``die_aspect``, floorplan check
+   * - C4
+     - Two surviving mutants, the read clock gate of macro 1 held open and
+       the conflict stage's active mask reloaded every cycle, add clock
+       edges and power and change nothing at the ports. The power figure
+       rests on this gating, and no test checked it.
+     - moderate
+     - The testbench counts each macro's read and write clock pulses against
+       the reads and writes that the reference model implies, and checks
+       that no macro is clocked in an idle window.
+     - ``mutants``
+   * - C5
+     - No record named the worst paths.
+     - minor
+     - The sign-off record lists the five worst setup paths at SS in
+       ``func`` and the worst hold path at FF, with unit and stage.
+     - sign-off record
 
 The covered-by column names where each case is tested. Whether each test
 passes is recorded in the runs and the README, not here. Pipeline and protocol

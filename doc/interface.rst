@@ -321,7 +321,9 @@ port                    dir   meaning
 ======================= ===== =====================================================
 
 Wrapper inputs are sampled on rising edges of ``wrck``, and ``wr_so`` changes
-after rising edges. At most one of ``wr_shift``, ``wr_capture`` and
+only on falling edges, from a register that ``wrstn`` clears. The next wrapper
+of a chain samples it on the following rising edge, so the pair keeps half a
+``wrck`` period of margin against clock skew in either direction. At most one of ``wr_shift``, ``wr_capture`` and
 ``wr_update`` is high in a cycle. Every register shifts towards its bit 0:
 the highest bit takes ``wr_si``, and ``wr_so`` shows bit 0 of the selected
 register.

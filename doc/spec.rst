@@ -348,7 +348,9 @@ listed in the test integration notes.
 The boundary register is the 2935 port registers. Each has a hold path so that
 INTEST can apply and EXTEST can observe. Under the serial instructions it
 shifts from ``wr_si`` to ``wr_so`` on ``wrck`` through the test clock mux,
-and under ``WP_INTEST`` its cells are ordinary chain cells. The WIR is 3 bits,
+and under ``WP_INTEST`` its cells are ordinary chain cells. Whatever register
+is selected, ``wr_so`` leaves a register of its own on the falling edge of
+``wrck``, so a chained wrapper samples it half a period later. The WIR is 3 bits,
 and its decodes change only at ``wr_update`` or ``wrstn``.
 
 ==== =================== ============ ===== ======= ===== ===== =====
@@ -394,16 +396,20 @@ SS and hold at SS and FF, with the specification's uncertainties and 5% OCV.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle at 52% starting utilization, fixed at RTL
+The outline, which is the die that the LEF gives the chip, is a 2:1 rectangle,
+and the core inside it starts at 52% utilization. Both were fixed at RTL
 freeze from the measured area. The frozen netlist has 10,577 um2 of cells and
-macros by LEF, so the core is 201.69 x 100.98 um (51.9% at the start) and
-the die, with a 2.16 um margin on each side, 206.01 x 105.30 um, or
-21,693 um2. The planning estimate was a core near 197 x 98 um. Signals use
-M1 to M7, and M8 and M9 carry only power.
+macros by LEF, so the core is 201.636 x 100.98 um (51.9% at the start). The
+die is 386 rows high, 208.44 x 104.22 um or 21,724 um2, exactly 2:1, which
+leaves 3.40 um beside the core on the east and west and 1.62 um (six rows)
+on the north and south. The planning estimate was a core near 197 x 98 um.
+Signals use M1 to M7, and M8 and M9 carry only power.
 
-The RTL is frozen at the netlist of 66,496 cells and 11,871 registers. From
-now on an RTL change needs a reason from a report, a review or a failing
-test, and the outline stays as it is unless the change no longer fits it.
+The RTL is frozen. From then on an RTL change needs a reason from a report, a
+review or a failing test, and the outline stays as it is unless the change no
+longer fits it. The one change since freeze is the falling-edge ``wr_so``
+register (design review row C2), which gives a netlist of 66,477 cells and
+11,872 registers, against 66,496 and 11,871 at freeze.
 
 The 2935 functional pins lie on the south edge, the interfaces running west
 to east as sequencer, DTLB, L1 and probes. Inside an interface the pins are
@@ -442,14 +448,28 @@ use the free west part of the north edge, beside the test clock mux.
 Power grid and IR drop
 ----------------------
 
-Supply comes from bumps above the block at a 50 um pitch for each rail, the
-two rails interleaved by half a pitch. Each bump feeds the grid at every M9
-strap of its rail under its pad, not at one point, because a point source
-crowds the whole bump current into one strap and overstates the drop beside
-it. The pad size therefore sets the drop near each bump. The chip owns the
-bump map, so we take a 16 um square pad, about a third of the pitch, and the
-integration notes ask for it to be confirmed. Wide M8 and M9 straps run under
-each bump row, over M5, M6 and M7 straps and the M1 and M2 rails.
+Supply comes from an array of bumps at a 50 um pitch over the block.
+Neighbouring bumps of either rail stand 50 um apart, and VDD and VSS alternate
+as a checkerboard, so each rail's bumps are 70.7 um apart on the diagonal. The
+block sits on the array with the die's centre between four sites, which puts
+the sites at x = 29.22 + 50i and y = 27.11 + 50j um from the die's
+lower-left corner, VDD where i + j is even: eight bumps, four a rail. Each
+bump feeds the grid at every M9 strap of its rail under its pad, not at one
+point, because a point source crowds the whole bump current into one strap
+and overstates the drop beside it. The pad size therefore sets the drop near
+each bump. The chip owns the bump map, so we take a 25 um square pad, half
+the pitch as is usual for such an array, and the integration notes ask for
+the alignment and the pad to be confirmed.
+
+Four bumps a rail feed about 40 mW, so the current spreads sideways over
+M8 and M9, which carry nothing else. Their straps take the widest metal that
+the rules allow, 2 um at 1 um spacing, a 6 um pitch for each rail. M7 straps
+(0.544 um, 10.8 um for each rail), M6 and M5 straps and the M1 and M2 rails
+lie below. The grid estimate at the floorplan showed each register file
+dropping 4 to 6 mV more than the logic beside it, because the core's M6 and
+M7 straps pass over a 6 um macro only once or not at all. The macros
+therefore have their own M6 and M7 straps at a 2.7 um pitch for each rail,
+over the M5 straps that join their M4 supply rails.
 
 The specification allows 3% static drop per rail at 1.25 times the power of
 the densest workload (every micro-op touching 16 lines, the drain and both

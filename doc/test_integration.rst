@@ -44,9 +44,12 @@ last pattern left in them. After parallel scan the tester must pulse
 Serial access
 -------------
 
-The wrapper samples its inputs on rising edges of ``wrck``. ``wr_so`` changes
-after a rising edge, so the tester strobes it before the next one (at the
-falling edge, for example). Only one of ``wr_shift``, ``wr_capture`` and
+The wrapper samples its inputs on rising edges of ``wrck``. ``wr_so`` leaves a
+register on the falling edge of ``wrck``, half a period after the rising edge
+that shifted the register behind it, so the tester, or the next core's wrapper
+when the wrappers are chained ``wr_so`` to ``wr_si``, strobes it on the next
+rising edge. A skew of WRCK between two chained cores of up to half a period,
+less the clock-to-output delay, is then safe in either direction. Only one of ``wr_shift``, ``wr_capture`` and
 ``wr_update`` may be high in a cycle. Every register shifts towards bit 0, so
 data goes in and comes out bit 0 first.
 
