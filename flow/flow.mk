@@ -205,7 +205,7 @@ check-gates-faults: $(FLOW_BUILD)/7_place.odb
 	if [ -n "$$missed" ]; then echo "check-gates-faults: not found:$$missed"; exit 1; fi
 
 # Floorplan and scan targets on the placed design
-$(FLOW_BUILD)/check_floorplan.inputs: $(FLOW_BUILD)/check_gates.rpt $(FLOW_BUILD)/7_place.def $(FLOW_SCRIPTS)/check_floorplan.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_DIR)/pin_order.tcl $(FLOW_COMMON) flow-stamps
+$(FLOW_BUILD)/check_floorplan.inputs: $(FLOW_BUILD)/check_gates.rpt $(FLOW_BUILD)/7_place.def $(FLOW_SCRIPTS)/check_floorplan.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_DIR)/pin_order.tcl signoff/ssu.toml $(FLOW_COMMON) flow-stamps
 	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
 
 $(FLOW_BUILD)/check_floorplan.rpt: $(FLOW_BUILD)/check_floorplan.inputs
