@@ -434,6 +434,8 @@ module ssu_tb;
   longint cycle = 0;
   longint wrck_edges = 0;
   real ring_step_edge_ns = 0.0;
+  bit wr_so_strobe = 1'b0;
+  real wrck_fall_ns = -1.0;
 
   task automatic core_clock();
     longint rise;
@@ -469,12 +471,16 @@ module ssu_tb;
     end
   endtask
 
+  // wr_so is strobed in the time step of the rising edge, before the design
+  // sees the edge, as the next wrapper on wrck would take it.
   task automatic wrapper_clock();
     #(WRCK_OFFSET_NS);
     forever begin
+      wr_so_strobe = wr_so;
       wrck = 1'b1;
       wrck_edges++;
       #(wrck_period_ns / 2.0);
+      wrck_fall_ns = $realtime;
       wrck = 1'b0;
       #(wrck_period_ns / 2.0);
     end
@@ -757,6 +763,12 @@ module ssu_tb;
       last_probe_edge[p] = at_edge;
     end
   endfunction
+
+  // wr_so leaves on the falling wrck edge, or at once when wrstn falls
+  always @(wr_so) begin
+    if (checks_on && wrstn && $realtime != wrck_fall_ns)
+      fail($sformatf("wr_so changed to %b away from a falling wrck edge (wrck %b)", wr_so, wrck));
+  end
 
   // Drivers: run once a cycle, after the rising clk edge
   function automatic void drive();
@@ -1053,7 +1065,7 @@ module ssu_tb;
 
     // Configuration ring
     // Ring and wrapper inputs change a quarter period after the rising edge,
-    // and the serial output is read there too.
+    // and ring_so is read there too.
     task ring_step(input bit shift, input bit capture, input bit update, input bit serial_in, output bit serial_out);
       @(posedge ring_clk);
       ring_step_edge_ns = $realtime;
@@ -1165,11 +1177,13 @@ module ssu_tb;
     endtask
 
     // Wrapper
+    // A step returns wr_so as strobed at its own rising edge, which is the bit
+    // that the previous step's shift moves out at that edge.
     task wr_step(input bit select_wir, input bit shift, input bit capture, input bit update,
                  input bit serial_in, output bit serial_out);
       @(posedge wrck);
+      serial_out = wr_so_strobe;
       #(wrck_period_ns / 4.0);
-      serial_out = wr_so;
       wrapper_pins_next = {select_wir, shift, capture, update, serial_in};
       apply_pins();
     endtask
@@ -1191,11 +1205,12 @@ module ssu_tb;
       wr_step(1, 0, 0, 0, 1'(stim.random64()), serial_out);
       for (int i = 0; i < WIR_LENGTH; i++) begin
         wr_step(1, 1, 0, 0, code[i], serial_out);
-        captured[i] = serial_out;
+        if (i > 0) captured[i-1] = serial_out;
       end
+      wr_step(1, 0, 0, 1, 0, serial_out);
+      captured[WIR_LENGTH-1] = serial_out;
       if (captured !== WIR_CAPTURE_VALUE)
         fail($sformatf("WIR capture shifted out %b, expected %b", captured, WIR_CAPTURE_VALUE));
-      wr_step(1, 0, 0, 1, 0, serial_out);
       @(posedge wrck);
       instruction_changed(code);
       #(wrck_period_ns / 4.0);
@@ -1216,9 +1231,10 @@ module ssu_tb;
       end
       for (int i = 0; i < length; i++) begin
         wr_step(0, 1, 0, 0, data_in[i], serial_out);
-        data_out[i] = serial_out;
+        if (i > 0) data_out[i-1] = serial_out;
       end
       wr_step(0, 0, 0, 0, 0, serial_out);
+      data_out[length-1] = serial_out;
     endtask
 
     task read_status(output bit [STATUS_LENGTH-1:0] status);

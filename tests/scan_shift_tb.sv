@@ -59,8 +59,16 @@ module scan_shift_tb;
 
     // Clocks
     // ring_clk is driven in the same statement as clk so that both branches see their edge in the
-    // same time step.
-    always #10 wrck = ~wrck;
+    // same time step. wr_so is strobed in the time step of each rising wrck edge, before the
+    // design sees the edge, as the next wrapper on wrck would take it.
+    logic wr_so_strobe = 1'b0;
+
+    always begin
+        #10;
+        if (!wrck) wr_so_strobe = wr_so;
+        wrck = ~wrck;
+    end
+
     always #5 {clk, ring_clk} = {~clk, ~clk};
 
     int errors = 0;
@@ -128,11 +136,14 @@ module scan_shift_tb;
     endtask
 
     // Wrapper serial port
+    // Inputs change on the falling edge. wr_so changes there too, so a step returns it as the
+    // next rising edge sees it, which is the bit that this step's shift moves out.
     task automatic wir_step(input bit capture, input bit shift, input bit update, input bit serial_in,
                             output bit serial_out);
         @(negedge wrck);
-        serial_out = wr_so;
         {wr_select_wir, wr_capture, wr_shift, wr_update, wr_si} = {1'b1, capture, shift, update, serial_in};
+        @(posedge wrck);
+        serial_out = wr_so_strobe;
     endtask
 
     task automatic wir_load(bit [2:0] code);
