@@ -174,6 +174,32 @@ package ssu_ref_pkg;
     bit [37:0] lines [$];
   endclass
 
+  // Bytes that a store writes into each of its lines
+  class line_masks;
+    bit [63:0] mask [bit [37:0]];
+  endclass
+
+  // Byte lanes 5k to 5k+4 of macro k, the last macro holding four
+  function automatic bit [MACROS-1:0] macros_of(bit [63:0] bytes);
+    bit [MACROS-1:0] macros;
+    macros = '0;
+    for (int b = 0; b < LINE_BYTES; b++)
+      if (bytes[b]) macros[b / 5] = 1'b1;
+    return macros;
+  endfunction
+
+  function automatic bit [63:0] granule_bytes(bit [7:0] granules);
+    bit [63:0] bytes;
+    for (int g = 0; g < 8; g++) bytes[8*g +: 8] = {8{granules[g]}};
+    return bytes;
+  endfunction
+
+  function automatic bit [7:0] granules_of(bit [63:0] bytes);
+    bit [7:0] granules;
+    for (int g = 0; g < 8; g++) granules[g] = |bytes[8*g +: 8];
+    return granules;
+  endfunction
+
   typedef enum bit [1:0] {STORE_ACTIVE, STORE_EMPTY, STORE_DROPPED} store_kind_t;
 
   // Scoreboard. Every accepted micro-op is a store with an id in acceptance
@@ -192,6 +218,11 @@ package ssu_ref_pkg;
     store_kind_t store_kind [int];
     int store_pending [int];
     line_list store_unseen [int];
+    line_masks store_masks [int];
+
+    // Macro clock edges, by macro, that the lines taken since clear_clocks() imply
+    longint expected_reads [MACROS];
+    longint expected_writes [MACROS];
 
     int next_id = 0;
     int first_live_id = 0;
@@ -217,6 +248,7 @@ package ssu_ref_pkg;
 
     function new();
       map = new();
+      clear_clocks();
     endfunction
 
     function void add_error(string text);
@@ -332,9 +364,12 @@ package ssu_ref_pkg;
       end else begin
         store_kind[id] = STORE_ACTIVE;
         store_unseen[id] = new();
+        store_masks[id] = new();
         op_bytes(op, bytes, writer);
         foreach (bytes[address]) begin
           if (!(address[43:6] inside {store_unseen[id].lines})) store_unseen[id].lines.push_back(address[43:6]);
+          if (!store_masks[id].mask.exists(address[43:6])) store_masks[id].mask[address[43:6]] = '0;
+          store_masks[id].mask[address[43:6]][address[5:0]] = 1'b1;
           if (!pending.exists(address)) pending[address] = new();
           pending[address].value.push_back(bytes[address]);
           pending[address].store.push_back(id);
@@ -373,12 +408,49 @@ package ssu_ref_pkg;
       end
     endfunction
 
+    // Macro clocks of one entry, from the stores merged into it in order. A
+    // store's line opens the write clock of every macro with a byte of it and,
+    // for each granule that the entry did not hold yet, of every macro with a
+    // byte of that granule, because all eight valid bits are written. The
+    // drain reads each macro with a byte in the entry's granules.
+    function void count_entry_clocks(bit [37:0] line, int stores [$]);
+      bit [7:0] granules;
+      bit [7:0] touched;
+      bit [63:0] written;
+      bit [MACROS-1:0] macros;
+      stores.sort();
+      granules = '0;
+      foreach (stores[i]) begin
+        if (!store_masks.exists(stores[i]) || !store_masks[stores[i]].mask.exists(line)) begin
+          add_error($sformatf("line 0x%010h carries store %0d, which has no write to it", line, stores[i]));
+          continue;
+        end
+        written = store_masks[stores[i]].mask[line];
+        touched = granules_of(written);
+        macros = macros_of(written | granule_bytes(touched & ~granules));
+        for (int k = 0; k < MACROS; k++) if (macros[k]) expected_writes[k]++;
+        granules = granules | touched;
+        store_masks[stores[i]].mask.delete(line);
+        if (store_masks[stores[i]].mask.size() == 0) store_masks.delete(stores[i]);
+      end
+      macros = macros_of(granule_bytes(granules));
+      for (int k = 0; k < MACROS; k++) if (macros[k]) expected_reads[k]++;
+    endfunction
+
+    function void clear_clocks();
+      for (int k = 0; k < MACROS; k++) begin
+        expected_reads[k] = 0;
+        expected_writes[k] = 0;
+      end
+    endfunction
+
     // A line taken by the L1
     function void take_line(bit [37:0] line, bit [511:0] data, bit [63:0] mask);
       bit [43:0] address;
       bit [7:0] value;
       int match;
       int newest;
+      int entry_stores [$];
       string text;
       last_stores.delete();
       newest = -1;
@@ -405,6 +477,7 @@ package ssu_ref_pkg;
           store_pending[id]--;
           line_pending[line]--;
           pending_bytes--;
+          if (!(id inside {entry_stores})) entry_stores.push_back(id);
           if (i == match) begin
             if (id > newest) newest = id;
             if (!(id inside {last_stores})) last_stores.push_back(id);
@@ -414,6 +487,7 @@ package ssu_ref_pkg;
         l1_memory[address] = value;
       end
       if (line_pending.exists(line) && line_pending[line] == 0) line_pending.delete(line);
+      if (entry_stores.size() > 0) count_entry_clocks(line, entry_stores);
       advance_low();
       if (check_order && newest >= 0 && low_pending_id < newest)
         add_error($sformatf("line 0x%010h carries store %0d while older store %0d has not reached the L1",
@@ -475,6 +549,7 @@ package ssu_ref_pkg;
     function void discard();
       pending.delete();
       line_pending.delete();
+      store_masks.delete();
       for (int id = first_live_id; id < next_id; id++) store_pending[id] = 0;
       first_live_id = next_id;
       low_pending_id = next_id;

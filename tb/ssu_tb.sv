@@ -578,6 +578,22 @@ module ssu_tb;
   int must_checked = 0;
   int clean_checked = 0;
 
+  // Macro clocks. The counts are copied at every strobe, clear of any clk
+  // edge, and a window is compared with the reference model only when it
+  // starts from an empty, running core and ends drained.
+  longint read_seen [MACROS];
+  longint write_seen [MACROS];
+  longint read_base [MACROS];
+  longint write_base [MACROS];
+  bit clocks_exact = 0;
+  int clock_windows = 0;
+  longint reads_checked = 0;
+  longint writes_checked = 0;
+  bit bist_exact = 0;
+  longint bist_read_base [MACROS];
+  longint bist_write_base [MACROS];
+  int bist_windows = 0;
+
   // Offsets of single probes swept with the reset threshold, and ring values written
   int sweep_offsets [] = '{0, 3, 8, 16, 30, 50, 70};
   bit [5:0] ring_thresholds [] = '{6'd37, 6'd0, 6'd5, 6'd32, 6'd63};
@@ -587,6 +603,11 @@ module ssu_tb;
   function automatic void strobe();
     longint at_edge;
     at_edge = cycle + 1;
+
+    for (int k = 0; k < MACROS; k++) begin
+      read_seen[k] = macro_clock_pkg::read_edges[k];
+      write_seen[k] = macro_clock_pkg::write_edges[k];
+    end
 
     tlb_pipe_valid[1] = tlb_pipe_valid[0];
     tlb_pipe_mask[1] = tlb_pipe_mask[0];
@@ -605,7 +626,10 @@ module ssu_tb;
 
     if (rst_n && $isunknown({seq_ready, tlb_req_valid, l1_valid, probe_answer_valid, probe_replay}))
       fail("control output unknown after reset");
-    if (rst_n && seq_ready === 1'b1) core_live = 1;
+    if (rst_n && seq_ready === 1'b1 && !core_live) begin
+      core_live = 1;
+      start_clock_window();
+    end
 
     monitor_l1(at_edge);
     monitor_sequencer(at_edge);
@@ -618,6 +642,69 @@ module ssu_tb;
     if (seq_ready !== 1'b0 || tlb_req_valid !== 1'b0 || l1_valid !== 1'b0 || probe_answer_valid !== 2'b00)
       fail($sformatf("control outputs not low in %s: seq_ready %b tlb_req_valid %b l1_valid %b probe_answer_valid %b",
                      when, seq_ready, tlb_req_valid, l1_valid, probe_answer_valid));
+  endfunction
+
+  // Macro clock windows
+  function automatic void start_clock_window();
+    for (int k = 0; k < MACROS; k++) begin
+      read_base[k] = read_seen[k];
+      write_base[k] = write_seen[k];
+    end
+    model.clear_clocks();
+    clocks_exact = 1;
+  endfunction
+
+  function automatic void check_clock_window(string when);
+    longint reads;
+    longint writes;
+    if (!clocks_exact || !model.empty()) return;
+    for (int k = 0; k < MACROS; k++) begin
+      reads = read_seen[k] - read_base[k];
+      writes = write_seen[k] - write_base[k];
+      if (reads != model.expected_reads[k])
+        fail($sformatf("macro %0d: %0d read clock edges %s, the lines taken imply %0d", k, reads, when, model.expected_reads[k]));
+      if (writes != model.expected_writes[k])
+        fail($sformatf("macro %0d: %0d write clock edges %s, the lines taken imply %0d", k, writes, when, model.expected_writes[k]));
+      reads_checked += model.expected_reads[k];
+      writes_checked += model.expected_writes[k];
+    end
+    clock_windows++;
+    start_clock_window();
+  endfunction
+
+  // The BIST runs the same steps on every macro at once
+  function automatic void start_bist_window(bit idle);
+    bist_exact = idle;
+    for (int k = 0; k < MACROS; k++) begin
+      bist_read_base[k] = read_seen[k];
+      bist_write_base[k] = write_seen[k];
+    end
+  endfunction
+
+  function automatic void check_bist_window(string when);
+    longint reads;
+    longint writes;
+    if (!bist_exact) return;
+    bist_exact = 0;
+    for (int k = 0; k < MACROS; k++) begin
+      reads = read_seen[k] - bist_read_base[k];
+      writes = write_seen[k] - bist_write_base[k];
+      if (reads == 0 || writes == 0 || reads != read_seen[0] - bist_read_base[0] || writes != write_seen[0] - bist_write_base[0])
+        fail($sformatf("BIST %s: macro %0d had %0d read and %0d write clock edges, macro 0 %0d and %0d", when, k, reads, writes,
+                       read_seen[0] - bist_read_base[0], write_seen[0] - bist_write_base[0]));
+    end
+    $display("note: BIST %s: %0d read and %0d write clock edges on each macro", when,
+             read_seen[0] - bist_read_base[0], write_seen[0] - bist_write_base[0]);
+    bist_windows++;
+  endfunction
+
+  // Every macro model has found its number in its instance path
+  function automatic void check_macro_models();
+    if (macro_clock_pkg::unnumbered != 0)
+      fail($sformatf("%0d macro models found no g_macro number in their instance paths", macro_clock_pkg::unnumbered));
+    for (int k = 0; k < macro_clock_pkg::MACRO_SLOTS; k++)
+      if (macro_clock_pkg::instances[k] != ((k < MACROS) ? 1 : 0))
+        fail($sformatf("%0d macro models numbered %0d", macro_clock_pkg::instances[k], k));
   endfunction
 
   function automatic void monitor_l1(longint at_edge);
@@ -1021,14 +1108,29 @@ module ssu_tb;
     endtask
 
     task drain_and_check();
+      longint reads_before [MACROS];
+      longint writes_before [MACROS];
+      int epoch_before;
       traffic = TRAFFIC_NONE;
       ready_mode = READY_ALWAYS;
       ready_low_from = -1;
       ready_low_to = -1;
       wait_drained(1500);
+
+      // no macro clock while the unit is idle
+      reads_before = read_seen;
+      writes_before = write_seen;
+      epoch_before = epoch;
       wait_cycles(20);
+      if (clocks_exact && epoch == epoch_before && model.empty())
+        for (int k = 0; k < MACROS; k++)
+          if (read_seen[k] != reads_before[k] || write_seen[k] != writes_before[k])
+            fail($sformatf("macro %0d: %0d read and %0d write clock edges in 20 idle cycles", k,
+                           read_seen[k] - reads_before[k], write_seen[k] - writes_before[k]));
+
       model.check_drained();
       flush_model_errors();
+      check_clock_window("since the last drain");
     endtask
 
     function int restart_limit();
@@ -1052,6 +1154,7 @@ module ssu_tb;
     function void disrupt(bit counters_cleared);
       epoch++;
       core_live = 0;
+      clocks_exact = 0;
       model.discard();
       tlb_expect.delete();
       l1_hold_check = 0;
@@ -1189,6 +1292,8 @@ module ssu_tb;
     endtask
 
     function void instruction_changed(bit [2:0] code);
+      if (code == WS_MBIST_RUN && instruction != WS_MBIST_RUN)
+        start_bist_window(model.empty() && !offer_active && seq_queue.size() == 0 && tlb_expect.size() == 0);
       if (!instruction_functional(code)) begin
         disrupt(0);
       end else if (!instruction_functional(instruction)) begin
@@ -1252,6 +1357,7 @@ module ssu_tb;
       end
       if (!(&status[MACROS-1:0])) fail($sformatf("BIST %s: done %013b after polling", when, status[MACROS-1:0]));
       else if (!(&status[STATUS_LENGTH-1:MACROS])) fail($sformatf("BIST %s: pass %013b", when, status[STATUS_LENGTH-1:MACROS]));
+      else check_bist_window(when);
     endtask
 
     task drive_wbr_inputs(bit [WBR_LENGTH-1:0] value);
@@ -1708,6 +1814,7 @@ module ssu_tb;
       // memory BIST
       wir_load(WS_MBIST_RUN);
       wait_bist("after EXTEST");
+      if (bist_windows == 0) fail("macro clocks of the BIST after EXTEST were not compared");
       wrapper_cycles = int'(wrck_edges - start_cycles);
       $display("FIGURE wrapper_cycles %0d", wrapper_cycles);
       if (wrapper_cycles >= 20000) fail($sformatf("wrapper sequence took %0d wrck cycles", wrapper_cycles));
@@ -2668,6 +2775,7 @@ module ssu_tb;
       pin_server();
     join_none
     run.power_on_reset();
+    check_macro_models();
     case (test_name)
       "workload": run.test_workload();
       "oneline": run.test_oneline();
@@ -2687,6 +2795,9 @@ module ssu_tb;
     flush_model_errors();
     $display("note: test %s seed %0d: %0d micro-ops accepted, %0d lines taken, %0d probe answers checked",
              test_name, seed, model.next_id, transfers, answers_checked);
+    $display("note: macro clocks: %0d read and %0d write edges compared in %0d windows, %0d BIST runs compared",
+             reads_checked, writes_checked, clock_windows, bist_windows);
+    if (transfers > 0 && reads_checked == 0) fail("no macro clock window was compared");
     finish_run();
   end
 
