@@ -34,6 +34,12 @@ units = [
     ("u_drain", 0xe06000), ("u_probe", 0xc02040), ("u_ring", 0x8040c0),
     ("u_wrapper", 0x604080), ("u_mbist", 0xc060c0), ("u_clock_mux", 0x000000),
 ]
+labels = {
+    "u_seq_port": "sequencer port", "u_agu": "address stage", "u_tlb_port": "DTLB port",
+    "u_conflict": "conflict matrix", "u_merge": "merge", "u_wbuf": "write buffer",
+    "u_drain": "drain", "u_probe": "probes", "u_ring": "ring", "u_wrapper": "wrapper",
+    "u_mbist": "BIST", "u_clock_mux": "clock mux",
+}
 skipped = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 layout = db.Layout()
@@ -79,6 +85,21 @@ with open(def_file) as text:
                     break
             top.shapes(layer).insert(box)
 
+# Legend under the die: a swatch and the unit's name for each colour
+text_layer = layout.layer(53, 0)
+die_box = top.bbox_per_layer(outline_layer).to_dtype(layout.dbu)
+entries = [(layers[unit], labels[unit]) for unit, _ in units]
+entries += [(macro_layer, "register files"), (other_layer, "other cells")]
+columns = 5
+step_x = die_box.width() / columns
+for number, (layer, label) in enumerate(entries):
+    x = die_box.left + (number % columns) * step_x
+    y = die_box.bottom - 8.0 - (number // columns) * 7.0
+    top.shapes(layer).insert(db.DBox(x, y, x + 4.0, y + 4.0))
+    text = db.DText(label, db.DTrans(x + 6.0, y + 2.0))
+    text.valign = db.VAlign.VAlignCenter
+    top.shapes(text_layer).insert(text)
+
 view = lay.LayoutView()
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
@@ -86,7 +107,7 @@ view.select_cell(view.cellview(index).layout().cell("ssu").cell_index(), index)
 
 # Other cells grey, behind the registers of each unit
 styles = [(other_layer, 0xc8c8c8, 0)] + [(layers[unit], colour, 0) for unit, colour in units]
-styles += [(macro_layer, 0x202020, 0), (outline_layer, 0x000000, 1)]
+styles += [(macro_layer, 0x202020, 0), (outline_layer, 0x000000, 1), (text_layer, 0x000000, 1)]
 for layer, colour, pattern in styles:
     props = lay.LayerPropertiesNode()
     props.source = f"{layout.get_info(layer).layer}/0@1"
@@ -97,7 +118,9 @@ for layer, colour, pattern in styles:
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-color", "#000000")
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 800, 412)
+view.save_image(png_file, 800, 480)
 print(f"picture: {sum(top.shapes(layer).size() for layer in [other_layer, macro_layer] + list(layers.values()))} cells drawn")
