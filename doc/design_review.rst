@@ -231,8 +231,11 @@ carried in the design specification, and no requirement was relaxed.
      - moderate
      - The testbench counts each macro's read and write clock pulses against
        the reads and writes that the reference model implies, and checks
-       that no macro is clocked in an idle window.
-     - ``mutants``
+       that no macro is clocked in an idle window. The active mask's extra
+       loads store the value that the mask already holds and reach no port
+       or macro pin, so only a reference into the design could see them,
+       which the bench rules forbid; that mutant stays a listed survivor.
+     - ``mutants`` (the read clock gate caught)
    * - C5
      - No record named the worst paths.
      - minor
