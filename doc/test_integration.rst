@@ -46,34 +46,65 @@ Serial access
 
 The wrapper samples its inputs on rising edges of ``wrck``. ``wr_so`` leaves a
 register on the falling edge of ``wrck``, half a period after the rising edge
-that shifted the register behind it, so the tester, or the next core's wrapper
+that shifted the register behind it. The tester, or the next core's wrapper
 when the wrappers are chained ``wr_so`` to ``wr_si``, strobes it on the next
 rising edge. A skew of WRCK between two chained cores of up to half a period,
-less the clock-to-output delay, is then safe in either direction. Only one of ``wr_shift``, ``wr_capture`` and
-``wr_update`` may be high in a cycle. Every register shifts towards bit 0, so
-data goes in and comes out bit 0 first.
+less the clock-to-output delay, is then safe in either direction. Only one of
+``wr_shift``, ``wr_capture`` and ``wr_update`` may be high in a cycle. Every
+register shifts towards bit 0, so data goes in and comes out bit 0 first.
 
 ``wrstn`` clears the WIR to ``WS_BYPASS`` and hands the core clock to ``clk``
 without any ``wrck`` edge. It must be asserted at power-up. In mission mode it
-may stay low with ``wrck`` stopped. When it is released, the wrapper leaves
-reset through a two-register synchronizer, so the first WIR operation goes in
-the third ``wrck`` cycle after the release.
+may stay low with ``wrck`` stopped. ``wr_so`` reads 0 while the wrapper is in
+reset. When ``wrstn`` is released, the wrapper leaves reset through a
+two-register synchronizer, so the first WIR operation goes in the third
+``wrck`` cycle after the release.
 
-Loading an instruction takes five cycles. For ``WS_EXTEST`` (code 1):
+In the tables below a cycle ends at a rising edge of ``wrck``. The inputs are
+those sampled at that edge, and ``wr_so`` is the value strobed at that edge,
+which the register took at the falling edge in the middle of the cycle. It
+is therefore bit 0 of the selected register as it stood during the cycle,
+before the edge shifts it.
+
+Loading an instruction takes five cycles. The new code c goes in bit 0
+first, as c0, c1 and c2:
 
 ===== ================= ============== ============ ============= ========= =========
 cycle ``wr_select_wir`` ``wr_capture`` ``wr_shift`` ``wr_update`` ``wr_si`` ``wr_so``
 ===== ================= ============== ============ ============= ========= =========
 1     1                 1              0            0             x         x
-2     1                 0              1            0             1         1
-3     1                 0              1            0             0         0
-4     1                 0              1            0             0         0
-5     1                 0              0            1             x         x
+2     1                 0              1            0             c0        1
+3     1                 0              1            0             c1        0
+4     1                 0              1            0             c2        0
+5     1                 0              0            1             x         c0
 ===== ================= ============== ============ ============= ========= =========
 
 Capture loads 3'b001 into the WIR shift stage, so ``wr_so`` reads 1, 0, 0 in
-cycles 2 to 4 whatever the new code is. That checks the serial path. The
-instruction takes effect at the edge that ends cycle 5.
+cycles 2 to 4 whatever the new code is. That checks the serial path. In
+cycle 1 it shows bit 0 of whatever the shift stage held before, and in cycle
+5 bit 0 of the new code. For ``WS_EXTEST`` (code 1) ``wr_si`` is 1, 0, 0 and
+``wr_so`` reads 1 in cycle 5. The instruction takes effect at the edge that
+ends cycle 5.
+
+A data register of n bits (``wr_select_wir`` low) is read and written in
+n + 1 cycles:
+
+======= ============== ============ ============= ========== ==========
+cycle   ``wr_capture`` ``wr_shift`` ``wr_update`` ``wr_si``  ``wr_so``
+======= ============== ============ ============= ========== ==========
+1       1              0            0             x          x
+2       0              1            0             d0         q0
+3       0              1            0             d1         q1
+...     ...            ...          ...           ...        ...
+n + 1   0              1            0             d(n - 1)   q(n - 1)
+======= ============== ============ ============= ========== ==========
+
+Here q is the value captured at the end of cycle 1 and d is the new content,
+which the register holds after cycle n + 1. n is 1 for the WBY, 26 for the
+BIST status and 2935 for the WBR. Idle cycles (``wr_shift`` and
+``wr_capture`` low) may be put between the capture and the shift, and
+``wr_so`` then shows q0 from the first of them. The WBY captures 0, so q0 is
+0, and each bit shifted in comes out one cycle later.
 
 Clock switch
 ~~~~~~~~~~~~
@@ -156,23 +187,67 @@ The chains are stitched by placement at every layout run, so their
 membership and order change from run to run. The scan stitching stage writes
 the listing of each run to ``build/ssu/6_scan_chains.tsv``, and the listing
 delivered with the hand-off views is the one of the run that produced them.
-The figures below come from the signed-off layout (clean-checkout run).
+The figures below are those of the final database of the 2:1 layout. We
+traced every chain in its final netlist from ``scan_in[k]`` to
+``scan_out[k]`` and found the cells in the listing's order, with the same
+polarities.
 
 =================================== ==========================
-figure                              signed-off layout
+figure                              final database
 =================================== ==========================
 scan flops                          11,747
 chains                              32
 length                              367 (29 chains), 368 (chains 11, 23 and 31)
 imbalance                           1 flop, 0.3%
-boundary cells in the chains        2,935, in 26 chains
-``ring_clk`` cells                  92, at the end of chains 3 and 7
-lockup latches                      27
+boundary cells in the chains        2,935, in 20 chains
+``ring_clk`` cells                  92, at the end of chains 17, 18, 22 and 23
+lockup latches                      24
 shift cycles per load               368 (3.68 us at 100 MHz)
 =================================== ==========================
 
 A chain of 367 takes one pad bit first in each load, and the last of its 368
 unload bits is the pad bit of the next load.
+
+===== ======= ========= ===== ========= ============= =========== ===========
+chain cells   boundary  core  ring_clk  lockup before ``scan_in`` ``scan_out``
+                                        position      x (um)      x (um)
+===== ======= ========= ===== ========= ============= =========== ===========
+0     367     259       108   0         259           15.76       16.46
+1     367     89        278   0         89            17.22       17.96
+2     367     50        317   0         50            18.70       19.45
+3     367     0         367   0         -             20.17       20.94
+4     367     243       124   0         243           21.68       22.43
+5     367     47        320   0         47            23.12       23.88
+6     367     47        320   0         47            24.64       25.36
+7     367     0         367   0         -             26.11       26.84
+8     367     346       21    0         346           27.60       28.34
+9     367     149       218   0         149           29.05       29.84
+10    367     4         363   0         4             30.54       31.31
+11    368     0         368   0         -             32.02       32.77
+12    367     353       14    0         353           33.52       34.26
+13    367     197       170   0         197           35.00       35.72
+14    367     0         367   0         -             36.50       37.23
+15    367     0         367   0         -             37.98       38.67
+16    367     186       181   0         186           39.43       40.19
+17    367     34        321   12        34, 355       40.91       41.66
+18    367     0         319   48        319           42.40       43.15
+19    367     0         367   0         -             43.89       44.60
+20    367     248       119   0         248           45.39       46.09
+21    367     74        293   0         74            46.86       47.57
+22    367     5         358   4         5, 363        48.32       49.07
+23    368     0         340   28        340           49.81       50.55
+24    367     186       181   0         186           51.28       52.05
+25    367     102       265   0         102           52.75       53.48
+26    367     0         367   0         -             54.22       54.98
+27    367     0         367   0         -             55.74       56.46
+28    367     224       143   0         224           57.21       57.95
+29    367     92        275   0         92            58.70       59.41
+30    367     0         367   0         -             60.16       60.88
+31    368     0         368   0         -             61.64       62.36
+===== ======= ========= ===== ========= ============= =========== ===========
+
+The pin positions are those of the final DEF, along the north edge. Core
+cells are the scan flops on ``clk`` other than the port registers.
 
 The listing has one row per scan flop.
 
@@ -188,11 +263,11 @@ column          meaning
 =============== ================================================================
 
 The core clock's root is the test clock mux's merge gate,
-``cell:u_clock_mux.u_merge``. Its
-flops are split into the ``boundary`` branch (the port registers, which get
-a clock branch of their own) and the ``core`` branch. Within a chain the
-flops of one branch stand together, with the boundary cells first and the
-``ring_clk`` cells last.
+``cell:u_clock_mux.u_merge``. Its flops are split into the ``boundary``
+branch (the port registers, which get a clock branch of their own) and the
+``core`` branch. Within a chain the flops of one branch stand together, with
+the boundary cells first and the ``ring_clk`` cells last, so a chain has at
+most two lockup latches.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -203,7 +278,7 @@ low, so it holds the data for the half cycle in which the later branch may
 still be sampling. A latch adds no shift cycle and does not invert. It is
 not a row of the listing. Its instance is named
 ``scan_lockup_<chain>_<position>`` and it sits just before the cell at that
-position (``scan_lockup_0_297`` in the signed-off layout).
+position (``scan_lockup_0_259`` in the final database).
 
 Inversions
 ~~~~~~~~~~
@@ -212,10 +287,18 @@ The kit's scan flop (SDFH) has only an inverted output, so every flop in a
 chain inverts the shifted data once. Synthesis keeps each register's RTL
 value at its D input, and QN carries the complement. Take a cell whose
 ``inversions`` value is i, in a chain whose last cell has n. A bit applied at
-``scan_in[k]`` is stored in the cell inverted i - 1 times, and the value that
-the cell holds leaves ``scan_out[k]`` inverted n - i + 1 times.
+``scan_in[k]`` is stored in the cell inverted when i - 1 is odd, and the
+value that the cell holds leaves ``scan_out[k]`` inverted when n - i + 1 is
+odd.
 
-Take chain 0 of the signed-off layout, with n = 367. The cell at position
+The listing counts the inversions at stitching. Repair after stitching puts
+buffers and inverter pairs on the scan paths, so the final netlist has more
+inversions than the listing counts (397 rather than 367 up to the last cell
+of chain 0, for example), but always in pairs. The polarity of every cell,
+which is all that the test program needs, is the same in the listing and in
+the final netlist.
+
+Take chain 0 of the final database, with n = 367. The cell at position
 0 (i = 1) is loaded straight and unloads inverted. The cell at position 1
 (i = 2) is loaded inverted and unloads straight. A flush pattern through
 chain 0 comes out inverted, while one through chain 11 (n = 368) comes out
@@ -227,14 +310,14 @@ What is scanned
 ~~~~~~~~~~~~~~~
 
 Every flop on ``clk`` (through the test clock mux) and on ``ring_clk`` is a
-scan flop, with these exceptions, which are kept as plain flops (124 in the
-signed-off layout):
+scan flop, with these exceptions, which are kept as plain flops (125 in the
+final netlist):
 
 ===== =====================================================================
 flops registers left out of the chains
 ===== =====================================================================
-97    ``wrck`` domain (WIR, WBY, status and its synchronizers, and the clock
-      mux's ``wrck`` side)
+98    ``wrck`` domain (WIR, WBY, status and its synchronizers, the ``wr_so``
+      register and the clock mux's ``wrck`` side)
 8     reset synchronizers (``rst_n``, core release, ``ring_rst_n`` and the
       BIST engine's reset)
 12    ring handshake synchronizers
@@ -329,8 +412,8 @@ Running it
 4. Load the next instruction. The core restarts as after ``rst_n``.
 
 From the WIR capture to the last status bit this takes 71 ``wrck`` cycles
-(1.42 us). The testbench's wrapper test runs the BIST this way and checks
-the pass status of all 13 macros.
+(1.42 us). The testbench's wrapper test reads the status later, after 100
+cycles, and checks the done and pass bits of all 13 macros.
 
 ====== ============== =========================================
 bits   field          meaning
@@ -350,6 +433,52 @@ next start. Any lines in the write buffer are lost when the BIST starts.
 The BIST runs both clock pins of every macro in every cycle. By the macro's
 typical model that is about 56 mW for the clock pins alone, which is above
 the power that the grid is sized for (estimate).
+
+Wrapper sequence on the final netlist
+-------------------------------------
+
+The exit criterion asks for the wrapper sequence to run on the final netlist
+in under 20,000 WRCK cycles. Sign-off's gate-level simulation runs the
+testbench's wrapper test (``test=wrapper``) on the final netlist with the
+project's model of the register file, and the test prints the count as
+``FIGURE wrapper_cycles``. It counts the rising ``wrck`` edges from the
+start of the first instruction load to the last status bit.
+
+============================================================== ===========
+step                                                           WRCK cycles
+============================================================== ===========
+load ``WS_BYPASS``                                             7
+WBY: capture, 32 shifts                                        36
+load ``WS_EXTEST``                                             7
+clock switch, with ``clk`` running                             8
+WBR: capture the input pins, shift the first pattern in        2,939
+WBR: shift the second pattern in and the first out             2,936
+``clk`` restarted, still under ``WS_EXTEST``                   8
+load ``WS_MBIST_RUN``                                          7
+wait for the march                                             100
+status: capture, 26 shifts                                     30
+total                                                          6,078
+============================================================== ===========
+
+The steps take more cycles than the minimum shown earlier, because the
+testbench starts each load and each data register access with an idle cycle
+and puts idle cycles between a capture and the shift that follows it (one in
+an instruction load and two in a data register access). ``clk`` is stopped
+while the WBR shifts. The status is read again until done is set, at most
+40 times, but the march is over long before the first read.
+
+Along the way the test checks that every WIR capture shifts out 001, that
+the WBY captures 0 and passes 31 bits with one cycle of delay, that the
+input cells capture their pins and the output pins show their cells under
+``WS_EXTEST``, that the first pattern comes out unchanged, and that all 13
+macros report done and pass with the same number of clock edges on each.
+``wr_so`` must change only on falling edges of ``wrck``.
+
+The count was 6,078 on the signed-off layout (clean-checkout run). The
+falling-edge ``wr_so`` does not change it, because ``wr_so`` still shows bit
+0 of the register in the same cycle as before, and the testbench still gives
+6,078 with the new register (``runs/bench_clock_activity.rst``). The count on
+the final netlist of the 2:1 layout is (release run).
 
 What the tester holds
 ---------------------
