@@ -17,7 +17,7 @@ include model/model.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench function early ci ci-function ci-layout check-vt handoff picture signoff clean
+.PHONY: all lint bench function early ci ci-function ci-layout check-vt handoff handoff-views picture signoff clean
 
 all: place
 
@@ -58,9 +58,15 @@ check-vt: $(FLOW_BUILD)/final/ssu.def
 	$(call place_route,check_vt.tcl,check_vt)
 	@cat $(FLOW_BUILD)/check_vt.rpt
 
-# Hand-off views: DEF, GDS, LEF, netlist, SPEF, an SDC for each mode and Liberty at both corners
-handoff: final gds views
+# Hand-off views: DEF, GDS, LEF, netlist, SPEF, an SDC for each mode and Liberty at three corners
+handoff: final gds views $(HANDOFF_BUILT)
 	@ls $(FLOW_BUILD)/final
+
+# The committed copies under handoff/, from the build
+handoff-views: $(HANDOFF_BUILT)
+	@mkdir -p handoff
+	cp $(HANDOFF_BUILT) handoff/
+	@ls -l handoff
 
 # Layout picture for the README: registers coloured by unit, other cells grey, macros black
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -70,7 +76,7 @@ picture: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/picture.py
 # Whole sign-off: every stage to GDS, the project's own checks, then the command
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
-signoff: handoff check-floorplan check-vt reset-check scan-shift
+signoff: handoff check-floorplan check-vt reset-check scan-shift check-liberty
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
 
 clean:

@@ -1,5 +1,18 @@
 # Liberty timing model of the routed block, one corner a session
-set corners [list $::env(VIEW_CORNER)]
+set view_corner $::env(VIEW_CORNER)
+
+# common.tcl tags only the slow and fast corners with their library files. The typical model reads
+# the kit's TT libraries here, ahead of common.tcl, because the first library read sets the units.
+if {$view_corner eq "typical"} {
+  set corners {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
+    }
+  }
+} else {
+  set corners [list $view_corner]
+}
 source [file join [file dirname [info script]] common.tcl]
 read_db $build/10_route.odb
 
@@ -14,4 +27,4 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $build/final/ssu.spef
 
-write_timing_model -library_name ssu_$::env(VIEW_CORNER) $build/final/ssu_$::env(VIEW_CORNER).lib
+write_timing_model -library_name ssu_$view_corner $build/final/ssu_$view_corner.lib
