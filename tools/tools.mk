@@ -7,6 +7,9 @@ SYNTHESIS_VERSION = gatesyn --version
 # Place and route, one Tcl script a stage with OpenROAD's commands
 PLACE_ROUTE         = laypnr -exit
 PLACE_ROUTE_VERSION = laypnr -version
+# Tool settings that the timing model session sources
+TIMING_MODEL_SETTINGS = $(TOOLS_DIR)/timing_model.tcl
+export TIMING_MODEL_SETTINGS
 
 # Simulation and equivalence
 SIMULATOR         = poppy sim
