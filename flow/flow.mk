@@ -161,7 +161,7 @@ $(FLOW_BUILD)/final/ssu.gds: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/gds.py
 	@tail -1 $(FLOW_LOGS)/12_gds.log
 
 # Liberty views of the block, one corner a session
-$(FLOW_BUILD)/final/ssu_%.lib: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/views.tcl
+$(FLOW_BUILD)/final/ssu_%.lib: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/views.tcl $(TIMING_MODEL_SETTINGS)
 	VIEW_CORNER=$* $(call place_route,views.tcl,13_views_$*)
 
 # Landing gates in every mode: constraints that match nothing, unconstrained endpoints, illegal

@@ -14,6 +14,7 @@ if {$view_corner eq "typical"} {
   set corners [list $view_corner]
 }
 source [file join [file dirname [info script]] common.tcl]
+source $::env(TIMING_MODEL_SETTINGS)
 read_db $build/10_route.odb
 
 # The model holds the functional mode, the port timing that the chip sees in operation. Each
