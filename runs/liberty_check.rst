@@ -65,10 +65,12 @@ outline), and within 1 ps once they were lifted.
 Results
 -------
 
-On the layout of the 2:1 outline (final stage of 05:58), with the views that
-``make handoff-views`` committed, 28 of 30 items pass at each corner. Figures
-are in ps, block first, then view; the port is the worst one at SS, and
-failed items are marked.
+On the layout of the 2:1 outline, with the views as first committed, 28 of
+30 items passed at each corner; the two hold items marked below failed. With
+the views written again, each gate input timed alone (next section), all 30
+pass at every corner (``make check-liberty``, 3.5 minutes). Figures are in
+ps, block first, then the first committed view; the port is the worst one
+at SS.
 
 ============== ============== ================= ================= =================
 interface      check          SS                TT                FF
@@ -114,21 +116,22 @@ hold false from ``ring_clk`` to ``clk``, an exception with ``-to`` that the
 model writer leaves out, as it warns. The check lists them without failing,
 because they only add pessimism at the chip.
 
-Why two items fail
-------------------
+Why two items failed
+--------------------
 
 The router's timer times the inputs of a gate that carry one signal as
 switching together, and sta, like sign-off, times each input alone. The
-views are written by the router, so they carry that effect. On the earlier
+views are written by the router, so they carried that effect. On the earlier
 layout an AO221x1 on the path from ``seq_mask[11]`` showed it in the
 router's delay report ("inputs that switch together: delay 4.212"), which
 with the 1.05 derate was exactly the 4.4 ps between the two timers on that
-cell. Writing the views in a scratch session with that timing turned off
-(a command of the router's own, outside the flow) made every item pass:
+cell. The view session now sources the tool's own setting that times each
+input alone (``TIMING_MODEL_SETTINGS``, see ``tools/README.rst``), and the
+committed views were written again with it:
 
 ======= ============== ======== ============ ================
-corner  check          block    view         view, joint
-                                as committed inputs off
+corner  check          block    view, first  view, each input
+                                committed    alone (committed)
 ======= ============== ======== ============ ================
 SS      ``ring_`` hold -5.28    9.18         -5.27
 SS      ``wr_`` hold   -343.94  -333.39      -344.02
@@ -138,12 +141,9 @@ FF      ``ring_`` hold 2.44     9.62         2.45
 FF      ``wr_`` hold   -139.80  -137.04      -139.76
 ======= ============== ======== ============ ================
 
-With the effect off, 30 of 30 items passed at each corner. On the earlier
-layout the same effect also moved ``seq_`` and ``ring_`` setup by up to
-12 ps and the earliest ``wr_so`` clock-to-output by 32 ps. The setting
-belongs in the tool layer, as a hook for the view session, and is not made
-yet. Until it is, ``make check-liberty`` fails at every corner on these two
-items, and ``make signoff`` stops there.
+With the setting, 30 of 30 items pass at each corner. On the earlier layout
+the same effect had also moved ``seq_`` and ``ring_`` setup by up to 12 ps
+and the earliest ``wr_so`` clock-to-output by 32 ps.
 
 Faults
 ------
@@ -170,7 +170,8 @@ arc removed           the ``setup_rising`` group of                 ``ports arcs
     FAIL slow ports  arcs_max       3013 timed in the block, 1 of them without arcs in the view (tlb_resp_ppn[5])
     slow: 27 passed, 3 failed
 
-The other two failed lines in each run are the hold items above. A missing
+The other two failed lines in each run are the hold items above, since
+these faults were run on the first committed view. A missing
 view file, a file that is no Liberty, and the slow view given as the fast
 one each ended in a single FAIL line and exit 1.
 
