@@ -74,7 +74,8 @@ picture: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/picture.py
 	$(PYTHON_KLAYOUT) $(FLOW_SCRIPTS)/picture.py $< runs/layout.png
 
 # Whole sign-off: every stage to GDS, the project's own checks, then the command
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# (SIGNOFF_ARGS=--release for the release bars; a release compares with runs/signoff.csv,
+# which signoff run --record renews in a run of its own)
 SIGNOFF_ARGS ?=
 signoff: handoff check-floorplan check-vt reset-check scan-shift check-liberty
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
