@@ -100,8 +100,9 @@ carried in the design specification, and no requirement was relaxed.
        40 mW on 0.018 mm2 gives about 4% drop against its 2.4% target.
      - serious
      - Power budgeted per macro and per running clock pin. Each bump feeds
-       the M9 straps under its 16 um pad, wide M8 and M9 straps run under
-       each bump row, and a grid-only drop run comes before placement.
+       the M9 straps under its pad, wide M8 and M9 straps spread the
+       current, and a grid-only drop run comes before placement (the pad
+       and the bump map as corrected by row C1).
      - grid-only drop run at the floorplan, sign-off ``ir``
    * - R11
      - 2,935 port registers with their gates and buffers need 9.5 to
