@@ -477,8 +477,10 @@ macros report done and pass with the same number of clock edges on each.
 The count was 6,078 on the signed-off layout (clean-checkout run). The
 falling-edge ``wr_so`` does not change it, because ``wr_so`` still shows bit
 0 of the register in the same cycle as before, and the testbench still gives
-6,078 with the new register (``runs/bench_clock_activity.rst``). The count on
-the final netlist of the 2:1 layout is (release run).
+6,078 with the new register (``runs/bench_clock_activity.rst``). On the
+final netlist of the 2:1 layout, sign-off's gate simulation printed 6,078 in
+all four of its ``test=wrapper`` runs (three random starts and all ones), on
+the synthesized netlist too (check run of ``runs/closure.rst``).
 
 What the tester holds
 ---------------------
