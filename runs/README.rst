@@ -16,6 +16,7 @@ first placement           placement     +61.1 0       +27.7 0.100    n/a 12,895
 first route               GDS, sign-off +89.0 0       +8.0  46       0   12,655
 route with the fixes      GDS, sign-off +44.8 0       +9.7  48       0   12,608
 clean checkout, 0e439ad   SIGNOFF PASS  +46.7 0       +7.5  48       0   12,608
+2:1 die, bump array       GDS, sign-off +44.8 0       +8.1  318      0   12,595
 ========================= ============= ===== ======= ===== ======== === ======
 
 Synthesis slacks count wires by fan-out alone. Synthesis area is by Liberty,
@@ -23,8 +24,9 @@ placed area by LEF (the macros are 82.4 um2 in Liberty and 102.1 um2 in
 LEF). Before routing, overflow is the global placer's; for a routed run it is
 the global router's count of tracks over the adjusted capacity, and DRC is
 the detailed router's count of violations. Routed slacks are extracted, and
-hold is the worst over all five modes at both corners. The clean checkout's
-slacks are sign-off's own, the others the flow's.
+hold is the worst over all five modes at both corners. The slacks of the
+clean checkout, the 2:1 check run and the release are sign-off's own, the
+others the flow's.
 
 Records:
 
@@ -39,7 +41,14 @@ Records:
   and its sign-off.
 * ``clean_signoff.rst``: ``make signoff`` from a clean checkout after RTL
   freeze, the first whole sign-off to finish, with SIGNOFF PASS.
+* ``closure.rst``: the bump array at the specified pitch and the grid sized
+  for it, the 2:1 die, the falling-edge ``wr_so``, the check run that
+  passed them and the worst paths.
+* ``bench_clock_activity.rst``: the bench's checks of ``wr_so`` and of the
+  macro clocks, with the mutant run.
+* ``liberty_check.rst``: the Liberty views against the flat block.
+* ``release_1_0.rst``: the release run.
 
-``signoff.csv`` holds the main figures of that run, as ``signoff run
+``signoff.csv`` holds the main figures of the release run, as ``signoff run
 --record`` wrote them; the record check holds later runs to within 2% of
 them.

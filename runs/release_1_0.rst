@@ -1,0 +1,50 @@
+Release 1.0
+===========
+
+The release is ``make signoff`` from a clean checkout with the release bars
+(``SIGNOFF_ARGS=--release``): every stage from the RTL to GDS, the hand-off
+views, the project's own checks and then the whole sign-off, with nothing
+open.
+
+First attempt, bf3b1e5
+----------------------
+
+``make -j3 signoff JOBS=12 SIGNOFF_ARGS="--release --record"`` in a fresh
+clone of bf3b1e5 (started 07:05) built everything in 27 minutes and passed
+every own check:
+
+::
+
+    RESET CHECK PASS
+    check-gates: 55 items passed in 5 modes
+    PASS SLVT 2329 of 79996 cells, 2.9% (35% at most); LVT 4964, RVT 72703
+    SCAN SHIFT PASS: 32 chains flushed and measured as listed
+    slow: 30 passed, 0 failed
+    typical: 30 passed, 0 failed
+    fast: 30 passed, 0 failed
+
+The DEF, the synthesized netlist and the nine hand-off views came out byte
+for byte the same as those of the development build that the check run of
+``runs/closure.rst`` and the committed ``handoff/`` came from. The sign-off
+command then stopped before running anything:
+
+::
+
+    signoff run signoff/ssu.toml -j 12 --release --record
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release compares its figures with ``runs/signoff.csv``, which still held
+those of the previous layout. Most of them lie within the record's 2% of
+the new ones, but not the exceptions: the ``clk`` to ``wr_so`` bound is gone,
+so there are 8 exceptions in place of 9 and the longest bound is 11.25 ns in
+place of 38.5 ns.
+
+Record
+------
+
+In the same clone, ``signoff run signoff/ssu.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record -j
+12`` was started to renew every recorded figure from this layout. Its bench,
+size, placement, power, slack and routing checks passed, but the machine was
+shut down while the last mode's constraint audit ran, so the record was not
+written. The build and the record run are repeated.
