@@ -47,4 +47,35 @@ bench,size,placement,routing,power,slack,constrained,exceptions --record -j
 12`` was started to renew every recorded figure from this layout. Its bench,
 size, placement, power, slack and routing checks passed, but the machine was
 shut down while the last mode's constraint audit ran, so the record was not
-written. The build and the record run are repeated.
+written. The build and the record run were repeated on a new machine.
+
+The build of 5682087 (``make -j3 handoff check-floorplan check-vt
+reset-check scan-shift check-liberty JOBS=12``, 22 minutes) gave the same
+nine hand-off views byte for byte as the committed ones and passed the same
+own checks. ``signoff run signoff/ssu.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions,clocks
+--record -j 15`` on it then took 80 minutes, most of it in the constraint
+audits of the five modes, and wrote ``runs/signoff.csv``:
+
+::
+
+    PASS  slack        120 of 120 items passed, 938 s
+    PASS  power        5 of 5 items passed, 943 s
+    PASS  routing      6 of 6 items passed, 1414 s
+    PASS  exceptions   3 of 3 items passed, 4783 s
+    PASS  clocks       52 of 52 items passed, 4784 s
+    PASS  constrained  40 of 40 items passed, 4784 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+====================== ============ ============
+figure                 old record   new record
+====================== ============ ============
+setup slack            +46.7 ps     +44.8 ps
+hold slack             +7.5 ps      +8.1 ps
+exceptions             9            8
+longest bound          38.5 ns      11.25 ns
+die area               21,692.9 um2 21,723.6 um2
+cell area              11,197 um2   11,184 um2
+wire length            691,203 um   701,670 um
+power                  42.16 mW     41.84 mW
+====================== ============ ============
