@@ -79,3 +79,27 @@ cell area              11,197 um2   11,184 um2
 wire length            691,203 um   701,670 um
 power                  42.16 mW     41.84 mW
 ====================== ============ ============
+
+Second attempt, 2dcadf2
+-----------------------
+
+``make -j3 signoff JOBS=15 SIGNOFF_ARGS=--release`` in a fresh clone of
+2dcadf2 took 104 minutes, 22 for the build and own checks and 82 for the
+sign-off command. The DEF and both netlists came out byte for byte the same
+as the development build's. Every check passed but the record:
+
+::
+
+    PASS  rebuilt      9 of 9 items passed, 15 s
+    PASS  slack        120 of 120 items passed, 1158 s
+    PASS  ir           2 of 2 items passed, 1579 s
+    PASS  sdc          49 of 49 items passed, 5010 s
+    PASS  goals        6 of 6 items passed, 0 s
+    FAIL  record       19 of 20 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): die_aspect
+    SIGNOFF FAIL ssu (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+
+The goal ``die_aspect`` (die width over height) is a figure of the
+``goals`` check, which the record run had left out. ``signoff run
+signoff/ssu.toml --only bench,placement,goals --record -j 6`` added it to
+``runs/signoff.csv`` as 2 (goals 6 of 6 passed) and changed no other figure.

@@ -7,6 +7,7 @@ ssu,bench_wrapper_cycles,6078
 ssu,cell_area_um2,11184
 ssu,core_area_um2,20361.2
 ssu,die_area_um2,21723.6
+ssu,die_aspect,2
 ssu,excepted_endpoints,1086
 ssu,exceptions,8
 ssu,hold_slack_ns,0.008071
