@@ -277,9 +277,9 @@ budgeted on top of the block's share.
 figure              floorplan         check run     release run
                     estimate
 =================== ================= ============= ==============
-drop on VDD         1.04% (7.30 mV)   1.36%         (release run)
-drop on VSS         1.35% (9.47 mV)   1.59%         (release run)
-power               40 mW at 0.7 V    41.84 mW      (release run)
+drop on VDD         1.04% (7.30 mV)   1.36%         1.36% (9.5 mV)
+drop on VSS         1.35% (9.47 mV)   1.59%         1.59% (11.1 mV)
+power               40 mW at 0.7 V    41.84 mW      41.84 mW
 =================== ================= ============= ==============
 
 The floorplan estimate is the grid-only drop run before placement
@@ -289,7 +289,8 @@ the cells and 1.92 mW on each macro. The check run is sign-off's ``ir`` and
 of the testbench's workload run) and the typical corner
 (``runs/closure.rst``). Its worst drop is at macro 11 on VSS (11.1 mV) and
 at macro 6 on VDD (9.5 mV), against the 2.4% (15 mV) that the workload may
-drop. The release run's figures will take the last column. Every figure in
+drop. The release run of d5e47ff (``runs/release_1_0.rst``) measured the
+same figures on the same DEF. Every figure in
 the table is an estimate, because the macro power rests on its typical
 model.
 

@@ -17,6 +17,7 @@ first route               GDS, sign-off +89.0 0       +8.0  46       0   12,655
 route with the fixes      GDS, sign-off +44.8 0       +9.7  48       0   12,608
 clean checkout, 0e439ad   SIGNOFF PASS  +46.7 0       +7.5  48       0   12,608
 2:1 die, bump array       GDS, sign-off +44.8 0       +8.1  318      0   12,595
+release 1.0, d5e47ff      SIGNOFF PASS  +44.8 0       +8.1  318      0   12,595
 ========================= ============= ===== ======= ===== ======== === ======
 
 Synthesis slacks count wires by fan-out alone. Synthesis area is by Liberty,

@@ -142,3 +142,11 @@ and the line count in the next cycle. The stall decision would then come a
 cycle later, so ``seq_ready`` would have to be computed two cycles ahead.
 The DTLB request can leave a cycle later without touching the fixed round
 trip.
+
+Release run
+-----------
+
+The release run of d5e47ff (``runs/release_1_0.rst``) rebuilt this layout
+from a clean checkout with the same DEF and netlists, and its whole sign-off
+gave the figures of the check run's column above, with the constraint audits,
+port skew and the function checks included.

@@ -103,3 +103,65 @@ The goal ``die_aspect`` (die width over height) is a figure of the
 ``goals`` check, which the record run had left out. ``signoff run
 signoff/ssu.toml --only bench,placement,goals --record -j 6`` added it to
 ``runs/signoff.csv`` as 2 (goals 6 of 6 passed) and changed no other figure.
+
+Release run, d5e47ff
+--------------------
+
+``make -j3 signoff JOBS=15 SIGNOFF_ARGS=--release`` in a fresh clone of
+d5e47ff ran from 13:17 to 14:52 UTC, 94 minutes: 18 for the build and own
+checks, 77 for the sign-off command. The DEF and netlists were again the
+same byte for byte, and every figure equalled the second attempt's (only
+the bench's own run time differed). The own checks:
+
+::
+
+    RESET CHECK PASS
+    check-gates: 55 items passed in 5 modes
+    PASS SLVT 2329 of 79996 cells, 2.9% (35% at most); LVT 4964, RVT 72703
+    SCAN SHIFT PASS: 32 chains flushed and measured as listed
+    slow: 30 passed, 0 failed
+    typical: 30 passed, 0 failed
+    fast: 30 passed, 0 failed
+
+The sign-off command:
+
+::
+
+    signoff run signoff/ssu.toml -j 15 --release
+    PASS  rebuilt      9 of 9 items passed, 22 s
+    PASS  gatesim      24 of 24 items passed, 695 s
+    PASS  slack        120 of 120 items passed, 1109 s
+    PASS  mutants      2 of 2 items passed, 1147 s
+    PASS  drc          3 of 3 items passed, 1213 s
+    PASS  ir           2 of 2 items passed, 1612 s
+    PASS  clocks       52 of 52 items passed, 4565 s
+    PASS  sdc          49 of 49 items passed, 4573 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ssu: 31 passed; not applicable: frozen, antenna, levels
+
+``frozen`` has nothing to judge, since the block has no ECO configuration,
+``antenna`` because the kit has no antenna rules, and ``levels`` because
+the block is flat.
+
+======================== ============= ============= =============
+slack (ps)               SS            TT            FF
+======================== ============= ============= =============
+setup, func              +44.8         +296.9        +354.1
+setup, capture and bist  +44.8         +301.9        +371.0
+setup, serial            +169.7        +301.9        +371.0
+setup, shift             +1,762.7      +1,834.2      +1,872.7
+hold, func               +26.3         +15.6         +8.1
+hold, shift, capture     +26.3         +15.6         +8.6
+and bist
+hold, serial             +26.3         +15.6         +9.2
+======================== ============= ============= =============
+
+Setup is the worst over register, output and gating checks. Port register
+skew at SS is 12.3 ps on ``clk`` (62.5 ps allowed), 21.1 ps on ``wrck`` and
+0.5 ps on ``ring_clk``. Drop is 1.36% on VDD and 1.59% on VSS with four
+bumps a rail and 25 um pads, at 41.84 mW. Drop, power and paths through the
+register files rest on their typical-only view and are estimates. Mutants:
+29 of 30 and 19 of 20 control. Coverage: 98.4% of lines, 97.9% of
+branches. DRC: no violation, with 57,551 markers in the stock rules that
+the check does not judge.
