@@ -54,43 +54,62 @@ set start [expr {$synthesized_area / ($core_width * $core_height)}]
 result [expr {abs($start - 0.52) <= 0.01}] [format "starting utilization %.1f%% (52%%)" [expr {100 * $start}]]
 
 # Bumps
-# Every feed point of the drop analysis lies on the M9 straps under a 25 um pad of the bump
-# array: a 50 um pitch, the die's centre between four sites, VDD and VSS alternating as a
-# checkerboard with VDD at the south-west site.
-set bump_pitch 50.0
-set pad 25.0
-set first_x [expr {fmod($die_width / 2 - $bump_pitch / 2, $bump_pitch)}]
-set first_y [expr {fmod($die_height / 2 - $bump_pitch / 2, $bump_pitch)}]
+# The drop analysis must feed the grid exactly where the bump array does at its signed-off
+# alignment: the configured feed points are compared with those that the pads over the die give
+# on this database's M9 straps.
+source $::env(FLOW_DIR)/bumps.tcl
 set config [expr {[info exists ::env(CHECK_POWER_CONFIG)] ? $::env(CHECK_POWER_CONFIG) : "signoff/ssu.toml"}]
 set toml [open $config]
-set points [dict create VDD {} VSS {}]
+set configured [dict create VDD {} VSS {}]
 while {[gets $toml line] >= 0} {
   if {[regexp {^sources\.(VDD|VSS) = (.*)$} $line -> net list]} {
-    dict set points $net [regexp -all -inline {\[\"M9\", [0-9.]+, [0-9.]+\]} $list]
+    foreach {all x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list] {
+      dict lappend configured $net [format "%.3f %.3f" $x $y]
+    }
   }
 }
 close $toml
+set pads [bump_pads $die_width $die_height $bump_origin $bump_vdd_sites]
 foreach net {VDD VSS} {
-  set off 0
-  set sites {}
-  foreach point [dict get $points $net] {
-    regexp {([0-9.]+), ([0-9.]+)} $point -> x y
-    set column [expr {round(($x - $first_x) / $bump_pitch)}]
-    set row [expr {round(($y - $first_y) / $bump_pitch)}]
-    set site_x [expr {$first_x + $column * $bump_pitch}]
-    set site_y [expr {$first_y + $row * $bump_pitch}]
-    set rail [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    if {abs($x - $site_x) > $pad / 2 || abs($y - $site_y) > $pad / 2 || $rail ne $net ||
-        $site_x < 0 || $site_x > $die_width || $site_y < 0 || $site_y > $die_height} {
-      incr off
-    } else {
-      lappend sites "$column,$row"
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [microns [$box yMin]] [microns [$box yMax]]]
+      }
     }
   }
-  set sites [lsort -unique $sites]
-  result [expr {[llength [dict get $points $net]] > 0 && $off == 0}] \
-    [format "%d %s feed points under %d bumps of the %.0f um array, %d off it" \
-      [llength [dict get $points $net]] $net [llength $sites] $bump_pitch $off]
+  set straps [lsort -unique -real -index 0 $straps]
+  set expected {}
+  set fed 0
+  foreach pad $pads {
+    if {[lindex $pad 0] ne $net} {
+      continue
+    }
+    set points [bump_feed_points $pad $straps]
+    if {[llength $points] > 0} {
+      incr fed
+    }
+    foreach point $points {
+      lappend expected [format "%.3f %.3f" {*}$point]
+    }
+  }
+  set given [dict get $configured $net]
+  set missing 0
+  foreach point $expected {
+    if {$point ni $given} {
+      incr missing
+    }
+  }
+  set extra 0
+  foreach point $given {
+    if {$point ni $expected} {
+      incr extra
+    }
+  }
+  result [expr {[llength $given] > 0 && $missing == 0 && $extra == 0}] \
+    [format "%d %s feed points for %d pads of the %.0f um array at (%.2f, %.2f) um, VDD on %s sites: %d missing, %d off it" \
+      [llength $given] $net $fed $bump_pitch {*}$bump_origin $bump_vdd_sites $missing $extra]
 }
 
 # Utilization of the placed design

@@ -59,60 +59,60 @@ puts [format "IR estimate: %d cells at %.1f mW, %d macros at %.2f mW each" \
   $index $logic_mw [llength $macros] $macro_mw]
 
 # Bumps
-# The bump array has a 50 um pitch, and neighbouring bumps of either rail stand 50 um apart,
-# VDD and VSS alternating as a checkerboard, so each rail's bumps are 70.7 um apart on the
-# diagonal. The block sits on the array with the die's centre between four sites, which leaves
-# the same margin on opposite edges. A pad is 25 um, half the pitch, as usual for the array.
-set bump_pitch 50.0
-set pad 25.0
+# Sites and pads from the array's signed-off alignment. IR_ALIGNMENT ("x y even|odd") gives
+# another, whose feed points alone are then written to IR_SOURCES_OUT, for a sign-off run at
+# that alignment (make ir-sources).
+source $::env(FLOW_DIR)/bumps.tcl
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
-set first_x [expr {fmod($die_width / 2 - $bump_pitch / 2, $bump_pitch)}]
-set first_y [expr {fmod($die_height / 2 - $bump_pitch / 2, $bump_pitch)}]
-set sources [dict create VDD {} VSS {}]
-for {set column 0} {$first_x + $column * $bump_pitch < $die_width} {incr column} {
-  for {set row 0} {$first_y + $row * $bump_pitch < $die_height} {incr row} {
-    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    dict lappend sources $net [list [expr {$first_x + $column * $bump_pitch}] [expr {$first_y + $row * $bump_pitch}]]
-  }
+set origin $bump_origin
+set vdd_sites $bump_vdd_sites
+if {[info exists ::env(IR_ALIGNMENT)]} {
+  lassign $::env(IR_ALIGNMENT) origin_x origin_y vdd_sites
+  set origin [list $origin_x $origin_y]
 }
-puts [format "IR estimate: bump sites from (%.2f, %.2f) um at a %.0f um pitch, %d for VDD and %d for VSS" \
-  $first_x $first_y $bump_pitch [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]
+set pads [bump_pads $die_width $die_height $origin $vdd_sites]
+puts [format "IR estimate: bump sites from (%.2f, %.2f) um at a %.0f um pitch, VDD on %s sites, %d pads over the die" \
+  {*}$origin $bump_pitch $vdd_sites [llength $pads]]
 
-# Feed points for sign-off, on each M9 strap of the net under each pad
-set points [open $build/3_ir_sources.toml w]
+# Feed points on each M9 strap of the net under each pad, for this estimate and for sign-off
+set points [open [expr {[info exists ::env(IR_ALIGNMENT)] ? $::env(IR_SOURCES_OUT) : "$build/3_ir_sources.toml"}] w]
 foreach net {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
     }
   }
-  set feeds {}
-  foreach bump [dict get $sources $net] {
-    lassign $bump x y
-    foreach strap [lsort -unique -real $straps] {
-      if {abs($strap - $x) <= $pad / 2} {
-        foreach offset {-10 -5 0 5 10} {
-          lappend feeds [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
-        }
-      }
+  set straps [lsort -unique -real -index 0 $straps]
+  set feeds($net) {}
+  foreach pad $pads {
+    if {[lindex $pad 0] eq $net} {
+      lappend feeds($net) {*}[bump_feed_points $pad $straps]
     }
   }
-  puts $points "sources.$net = \[[join $feeds {, }]\]"
+  set entries {}
+  foreach point $feeds($net) {
+    lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+  }
+  puts $points "sources.$net = \[[join $entries {, }]\]"
 }
 close $points
+if {[info exists ::env(IR_ALIGNMENT)]} {
+  exit
+}
 
 set report [open $build/3_ir_estimate.rpt w]
-puts $report "net\tbumps\tworst_mv\tworst_pct"
+puts $report "net\tfeed_points\tworst_mv\tworst_pct"
 foreach net {VDD VSS} {
   set volts [expr {$net eq "VDD" ? $supply : 0.0}]
   set file [open $build/3_ir_bumps_$net.csv w]
-  foreach bump [dict get $sources $net] {
-    puts $file [format "%.3f,%.3f,%.1f,%.3f" {*}$bump $pad $volts]
+  foreach point $feeds($net) {
+    puts $file [format "%.3f,%.3f,6.0,%.3f" {*}$point $volts]
   }
   close $file
   set_pdnsim_net_voltage -net $net -voltage $volts
@@ -130,7 +130,7 @@ foreach net {VDD VSS} {
     }
   }
   close $voltages
-  puts $report [format "%s\t%d\t%.2f\t%.2f" $net [llength [dict get $sources $net]] \
+  puts $report [format "%s\t%d\t%.2f\t%.2f" $net [llength $feeds($net)] \
     [expr {1000 * $worst}] [expr {100 * $worst / $supply}]]
 }
 close $report
