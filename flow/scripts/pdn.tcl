@@ -14,10 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35 -snap_to_grid
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35 -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -snap_to_grid
+
+# Straps for the worst bump alignment
+# Where the array puts a rail's bumps on the south half only, the register file row on the north
+# edge draws its current 80 um up from them, and M9 is already as wide as the rules allow. M7 (at
+# its widest, 0.544 um) doubles to a 5.4 um pitch to carry part of that current north, since M7
+# has routing to spare. M5 doubles to 2.7 um, because the top rows between the macros were fed
+# along the M2 rails from a strap up to 5 um away. M6 and M8 start with VDD, which puts VDD's
+# last strap, not VSS's, nearest the north edge: with VSS there, VDD's last M8 and M6 straps stood
+# 3 um farther from the macro row and VDD dropped 30% more than VSS under the same bumps.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 1.35 -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35 -snap_to_grid -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35 -snap_to_grid
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -snap_to_grid -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -snap_to_grid
 
 add_pdn_connect -grid core -layers {M1 M2}
