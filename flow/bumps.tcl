@@ -9,7 +9,7 @@ set bump_pad 25.0
 # Signed-off alignment
 # A site of the array stands at (x, y) um from the die's lower-left corner, and VDD takes the
 # sites whose column and row from it add up to an even or an odd number.
-set bump_origin {29.22 27.11}
+set bump_origin {12 13}
 set bump_vdd_sites even
 
 # Pads over the die at one alignment
