@@ -7,7 +7,9 @@ worked concrete cases through it step by step, recomputed its budgets and
 reported only faults that they could show. Rows R1 to R15 come from that
 review and rows S1 to S6 from a second reading of the corrected plan. Rows C1
 to C5 come from a reading of the first signed-off layout as a hand-off to the
-chip, after RTL freeze, and each change they caused names its row. Every fix is
+chip, after RTL freeze, and row C6 from a reading of release 1.0's drop
+figure against the chip's freedom to place the block on the bump array. Each
+change they caused names its row. Every fix is
 carried in the design specification, and no requirement was relaxed.
 
 .. list-table::
@@ -243,6 +245,20 @@ carried in the design specification, and no requirement was relaxed.
      - The sign-off record lists the five worst setup paths at SS in
        ``func`` and the worst hold path at FF, with unit and stage.
      - sign-off record
+   * - C6
+     - The signed-off drop holds at one alignment of the bump array only,
+       the die centred between four sites, which the chip does not promise.
+       With a site at (15, 13) um and VDD on the odd sites, VDD's bumps all
+       stand west of x = 170 um, and the 1.0 grid drops 2.68% on VDD by
+       sign-off (18.8 mV at a clock buffer in the top row), against 2.4%.
+     - serious
+     - A sweep over every alignment of one period, both rail assignments,
+       finds the worst, and sign-off feeds the grid there. M7 straps at
+       5.4 um and M5 at 2.7 um a rail, and VDD's last M6 and M8 straps at
+       the north edge. The worst alignment, a site at (12, 13) um with VDD
+       on the even sites, drops 2.29% on VSS.
+     - ``make ir-sweep`` (``runs/ir_alignment.tsv``), sign-off ``ir`` at the
+       worst alignment; the floorplan check holds the sources to it
 
 The covered-by column names where each case is tested. Whether each test
 passes is recorded in the runs and the README, not here. Pipeline and protocol

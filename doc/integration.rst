@@ -216,10 +216,12 @@ supply pins.
 layer       width (um)   pitch per net   use
 =========== ============ =============== ======================================
 M1, M2      0.018        0.54 um         cell rails
-M5          0.12         5.472 um        vertical straps
-M6          0.288        5.504 um        horizontal straps
-M7          0.544        10.88 um        vertical straps
-M8          2.0          6.08 um         horizontal straps
+M5          0.12         2.784 um        vertical straps
+M6          0.288        5.504 um        horizontal straps, VDD nearest the
+                                         north edge
+M7          0.544        5.504 um        vertical straps
+M8          2.0          6.08 um         horizontal straps, VDD nearest the
+                                         north edge
 M9          2.0          6.08 um         vertical straps, supply pins
 M5 (macro)  0.12         1.248 um        over the macros, joining their M4
                                          rails to M6
@@ -227,77 +229,105 @@ M6 (macro)  0.288        2.816 um        over the macros
 M7 (macro)  0.544        2.816 um        over the macros, up to M8
 =========== ============ =============== ======================================
 
-Pitches are as drawn in the final DEF. The grid script asks for 5.4, 5.4,
-10.8, 6, 1.2 and 2.7 um, and the strap positions are snapped to the track
+Pitches are as drawn in the final DEF. The grid script asks for 2.7, 5.4,
+5.4, 6, 1.2 and 2.7 um, and the strap positions are snapped to the track
 grid. M8 and M9 take the widest straps that the rules allow, 2 um at 1 um
-spacing, because only four bumps of each rail feed the block and their
-current spreads sideways on these two layers. The macros get their own
-denser M6 and M7 straps because a register file draws several times the
-current of the logic around it.
+spacing, and M7 the widest of its width table, 0.544 um, because only four
+bumps of each rail feed the block and their current spreads sideways on
+these layers. The macros get their own denser M6 and M7 straps because a
+register file draws several times the current of the logic around it.
 
-The chip owns the bump map, so the drop analysis rests on our assumption,
-which the chip must confirm. We take a bump array at a 50 um pitch with VDD
-and VSS alternating as a checkerboard, so neighbouring bumps of either rail
-are 50 um apart. The block sits on the array with the die's centre between
-four sites, which puts the sites at x = 29.22 + 50i and y = 27.11 + 50j um
-from the die's lower-left corner, VDD where i + j is even. That gives eight
-bumps over the block, four of each rail.
+The chip owns the bump map and chooses where the block sits on it. We take
+a bump array at a 50 um pitch with VDD and VSS alternating as a
+checkerboard, so neighbouring bumps of either rail are 50 um apart, and a
+25 um pad (half the pitch) under each bump. A pad feeds every M9 strap of
+its rail under it, at points 5 um apart along each strap (five under a whole
+pad). A pad that the die's edge cuts feeds only at the points over the die,
+and a pad off the die feeds nothing, since the chip's metal around the block
+is not part of our model. Both are on the safe side.
 
-======== ======== ====== ========================
-x (um)   y (um)   rail   M9 straps under the pad
-======== ======== ====== ========================
-29.22    27.11    VDD    4
-79.22    77.11    VDD    4
-129.22   27.11    VDD    5
-179.22   77.11    VDD    4
-29.22    77.11    VSS    4
-79.22    27.11    VSS    4
-129.22   77.11    VSS    4
-179.22   27.11    VSS    4
-======== ======== ====== ========================
+Drop over alignment
+~~~~~~~~~~~~~~~~~~~
 
-Each bump is taken as a 25 um square pad (half the pitch) that feeds every
-M9 strap of its rail under it, at five points 5 um apart along each strap.
-That is 85 feed points for VDD and 80 for VSS. A point source would crowd a
-bump's whole current into one strap and overstate the drop beside it, so the
-pad size sets the drop near each bump. The grid-only estimate writes the
-feed points to ``build/ssu/3_ir_sources.toml``, sign-off reads the same
-points from ``signoff/ssu.toml``, and the floorplan check fails if any of
-them leaves the array. The chip must confirm the array's alignment to the
-die and the pad size. If either differs, the sites must be changed in
-``flow/scripts/ir_estimate.tcl`` and the drop analysis run again.
+The drop was computed at every alignment of the array over one period, at
+5 um steps in x and y with both rail assignments and at 1 um steps near the
+worst (``make ir-sweep``, 361 alignments, ``runs/ir_alignment.tsv``). The
+analysis runs on the routed database with each cell's power from sign-off's
+power run on the densest workload (42.07 mW at the typical corner, with
+1.2 mW on each macro). An alignment is named by the position of one site
+from the die's lower-left corner, and by whether VDD takes the sites whose
+column and row from it add up to an even or an odd number. The worse rail's
+drop, from ``runs/ir_alignment_map.txt``:
+
+::
+
+    VDD on even sites: worse rail's drop (%), x across, y down
+       y\x     0     5    10    15    20    25    30    35    40    45
+         0  1.10  1.08  1.12  1.44  1.35  1.26  1.19  1.11  1.11  1.10
+         5  1.06  1.05  1.09  1.36  1.28  1.20  1.14  1.08  1.07  1.08
+        10  1.00  1.03  1.07  1.27  1.20  1.13  1.09  1.05  1.04  1.05
+        15  1.45  1.50  1.51  1.95  1.83  1.81  1.73  1.63  1.53  1.43
+        20  1.36  1.42  1.42  1.87  1.76  1.73  1.66  1.55  1.45  1.34
+        25  1.27  1.34  1.34  1.78  1.67  1.65  1.57  1.47  1.37  1.28
+        30  1.22  1.29  1.29  1.70  1.59  1.56  1.50  1.40  1.31  1.23
+        35  1.20  1.27  1.26  1.63  1.52  1.49  1.43  1.35  1.26  1.20
+        40  1.18  1.25  1.24  1.56  1.46  1.42  1.38  1.30  1.22  1.19
+        45  1.16  1.22  1.21  1.50  1.40  1.35  1.32  1.25  1.18  1.17
+
+    VDD on odd sites: worse rail's drop (%), x across, y down
+       y\x     0     5    10    15    20    25    30    35    40    45
+         0  1.13  1.18  1.18  1.41  1.32  1.26  1.24  1.18  1.13  1.13
+         5  1.10  1.14  1.14  1.32  1.22  1.16  1.15  1.10  1.06  1.09
+        10  1.07  1.09  1.10  1.21  1.11  1.04  1.04  0.99  1.00  1.02
+        15  1.43  1.41  1.51  2.00  1.88  1.77  1.67  1.55  1.56  1.46
+        20  1.35  1.30  1.39  1.89  1.77  1.66  1.55  1.44  1.44  1.33
+        25  1.27  1.23  1.27  1.79  1.68  1.55  1.44  1.32  1.32  1.23
+        30  1.20  1.17  1.21  1.73  1.61  1.49  1.37  1.26  1.25  1.18
+        35  1.17  1.14  1.18  1.67  1.56  1.44  1.33  1.22  1.22  1.16
+        40  1.15  1.13  1.16  1.60  1.50  1.39  1.29  1.19  1.18  1.14
+        45  1.12  1.11  1.14  1.53  1.43  1.33  1.24  1.15  1.15  1.12
+
+The drop jumps between y = 10 and 15 um. With a row of sites at 10 um, the
+row at 110 um still feeds the top of the M9 straps. From about 13 um on its
+pads feed no strap, and the north edge, where the register files draw most
+of the current, is fed from the row at 63 to 70 um alone. The drop is worst
+where that row has no site of one rail near the six register files at the
+east end, which then draw their current from a bump 80 um to the south. The
+worst alignment is a site at (12, 13) um with VDD on the even sites, where
+VSS's bumps stand at (62, 13), (162, 13), (12, 63) and (112, 63). Sign-off's
+``ir`` measured it, the worst alignment for VDD and our first assumption,
+the die centred between four sites:
+
+=================================== =============== =============== =========
+alignment (site, VDD on)            VDD             VSS             source
+=================================== =============== =============== =========
+(12, 13), even, worst               1.52% (10.6 mV) 2.29% (16.0 mV) sign-off
+(15, 13), odd, worst for VDD        2.12% (14.9 mV) 1.52% (10.7 mV) sign-off
+(29.22, 27.11), even, die centred   1.19% (8.3 mV)  1.63% (11.4 mV) sign-off
+=================================== =============== =============== =========
 
 The specification allows 3% static drop per rail at 1.25 times the power of
-the densest workload, which is 2.4% (15 mV at 0.63 V) at the workload's own
-power. That limit covers the block's grid from the bump pads down. Drops at
-the chip and block levels add, so the chip's own drop up to the pads must be
-budgeted on top of the block's share.
+the densest workload, which is 2.4% (16.8 mV at the typical corner's 0.7 V,
+on which the analysis runs) at the workload's own power. The block holds
+that limit at every alignment of the sweep, worst included, so the chip may
+place it at any alignment of the array. That limit covers the block's grid
+from the bump pads
+down. Drops at the chip and block levels add, so the chip's own drop up to
+the pads must be budgeted on top of the block's share.
 
-=================== ================= ============= ==============
-figure              floorplan         check run     release run
-                    estimate
-=================== ================= ============= ==============
-drop on VDD         1.04% (7.30 mV)   1.36%         1.36% (9.5 mV)
-drop on VSS         1.35% (9.47 mV)   1.59%         1.59% (11.1 mV)
-power               40 mW at 0.7 V    41.84 mW      41.84 mW
-=================== ================= ============= ==============
+Sign-off's sources in ``signoff/ssu.toml`` are the feed points of the worst
+alignment, written by the grid-only estimate (``make ir-estimate``) from the
+alignment in ``flow/bumps.tcl``, and the floorplan check compares the two
+point by point. ``make ir-sources ALIGNMENT="x y even"`` writes the feed
+points of any other alignment. If the chip's pitch, pad or pattern differs,
+``flow/bumps.tcl`` must be changed and the sweep run again.
 
-The floorplan estimate is the grid-only drop run before placement
-(``build/ssu/3_ir_estimate.rpt``), with 15 mW of logic spread evenly over
-the cells and 1.92 mW on each macro. The check run is sign-off's ``ir`` and
-``power`` on the final database, at the densest workload (the dense window
-of the testbench's workload run) and the typical corner
-(``runs/closure.rst``). Its worst drop is at macro 11 on VSS (11.1 mV) and
-at macro 6 on VDD (9.5 mV), against the 2.4% (15 mV) that the workload may
-drop. The release run of d5e47ff (``runs/release_1_0.rst``) measured the
-same figures on the same DEF. Every figure in
-the table is an estimate, because the macro power rests on its typical
-model.
-
-The earlier layout, with its old grid and sixteen 16 um pads a rail on a
-25 um checkerboard, measured 1.45% on VDD and 1.49% on VSS at sign-off. That
-map put four times as many bumps over the block as the 50 um array does, so
-those figures do not carry over.
+Release 1.0's grid held 2.4% only near the centred alignment. At the worst
+one it dropped 2.68% on VDD by sign-off (18.8 mV at a clock buffer in the
+top row). Denser M5 and M7 straps and VDD's last M6 and M8 straps moved to
+the north edge brought the worst to the figures above
+(``runs/bump_alignment.rst``). Every figure in this section is an estimate,
+because the macro power rests on its typical model.
 
 Register file macros
 --------------------

@@ -450,32 +450,45 @@ Power grid and IR drop
 
 Supply comes from an array of bumps at a 50 um pitch over the block.
 Neighbouring bumps of either rail stand 50 um apart, and VDD and VSS alternate
-as a checkerboard, so each rail's bumps are 70.7 um apart on the diagonal. The
-block sits on the array with the die's centre between four sites, which puts
-the sites at x = 29.22 + 50i and y = 27.11 + 50j um from the die's
-lower-left corner, VDD where i + j is even: eight bumps, four a rail. Each
+as a checkerboard, so each rail's bumps are 70.7 um apart on the diagonal and
+about four of each rail fall over the block. The chip places the block on the
+array, so the drop must hold at every alignment of the array over one period,
+with either rail on a given site. A pad partly over the die feeds only the
+straps under its part over the die, and a pad off the die feeds nothing. Each
 bump feeds the grid at every M9 strap of its rail under its pad, not at one
 point, because a point source crowds the whole bump current into one strap
 and overstates the drop beside it. The pad size therefore sets the drop near
 each bump. The chip owns the bump map, so we take a 25 um square pad, half
 the pitch as is usual for such an array, and the integration notes ask for
-the alignment and the pad to be confirmed.
+the pitch, pattern and pad to be confirmed.
 
-Four bumps a rail feed about 40 mW, so the current spreads sideways over
+Four bumps a rail feed about 42 mW, so the current spreads sideways over
 M8 and M9, which carry nothing else. Their straps take the widest metal that
 the rules allow, 2 um at 1 um spacing, a 6 um pitch for each rail. M7 straps
-(0.544 um, 10.8 um for each rail), M6 and M5 straps and the M1 and M2 rails
-lie below. The grid estimate at the floorplan showed each register file
-dropping 4 to 6 mV more than the logic beside it, because the core's M6 and
-M7 straps pass over a 6 um macro only once or not at all. The macros
-therefore have their own M6 and M7 straps at a 2.7 um pitch for each rail,
-over the M5 straps that join their M4 supply rails.
+at their widest (0.544 um, 5.4 um for each rail), M6 straps, M5 straps at
+2.7 um for each rail and the M1 and M2 rails lie below. The grid estimate at
+the floorplan showed each register file dropping 4 to 6 mV more than the
+logic beside it, because the core's M6 and M7 straps pass over a 6 um macro
+only once or not at all. The macros therefore have their own M6 and M7
+straps at a 2.7 um pitch for each rail, over the M5 straps that join their
+M4 supply rails.
+
+The worst alignment puts one rail's bumps on the south half of the block
+only, about 80 um from the register files on the north edge. The M7 and M5
+straps are twice as dense as a centred array needed, to carry that current
+north beside M9 and to reach the ends of the rows between the macros. The
+last M6 and M8 straps at the north edge are VDD's. With VSS's there, VDD's
+stood 3 um farther from the macro row and VDD dropped 30% more than VSS
+under the same bumps.
 
 The specification allows 3% static drop per rail at 1.25 times the power of
 the densest workload (every micro-op touching 16 lines, the drain and both
 probes busy every cycle). Drop is linear in current, so at the workload's own
-power the target is 3 / 1.25 = 2.4%, or 15 mV at 0.63 V. A grid-only drop run
-at the floorplan, with the estimated current, comes before placement work.
+power the target is 3 / 1.25 = 2.4%, or 16.8 mV at the typical corner's
+0.7 V, where the analysis runs. A grid-only drop run at the floorplan, with
+the estimated current, comes before placement work, and a sweep over the
+array's alignment on the routed block finds the alignment at which sign-off
+measures the drop.
 
 Sizes and margins
 -----------------
