@@ -28,7 +28,7 @@ core                            201.636 x 100.98 um, 374 rows of 0.27 um
 core position                   3.402 um from the west and east die edges,
                                 1.62 um (six rows) from the south and north
 cells and macros at the start   10,575 um2 by LEF (51.9% of the core)
-after routing                   12,595 um2 (62%)
+after routing                   12,650 um2 (62%)
 macros                          13 along the north edge of the core
 signal layers                   M1 to M7
 power layers                    M8 and M9, power only
@@ -115,8 +115,8 @@ carry.
 =========== ====================== ======================= =====================
 corner      mean at port registers spread from the mean    register file clocks
 =========== ====================== ======================= =====================
-SS          322.8 ps               11.6 ps at most         54.7 to 63.0 ps ahead
-FF          200.0 ps               7.7 ps at most          39.1 to 47.8 ps ahead
+SS          318.6 ps               12.8 ps at most         52.2 to 64.0 ps ahead
+FF          197.5 ps               8.3 ps at most          37.4 to 49.7 ps ahead
 =========== ====================== ======================= =====================
 
 These are the arrivals of ``clk`` at the 2,935 port registers of the final
@@ -251,7 +251,7 @@ Drop over alignment
 
 The drop was computed at every alignment of the array over one period, at
 5 um steps in x and y with both rail assignments and at 1 um steps near the
-worst (``make ir-sweep``, 361 alignments, ``runs/ir_alignment.tsv``). The
+worst (``make ir-sweep``, 358 alignments, ``runs/ir_alignment.tsv``). The
 analysis runs on the routed database with each cell's power from sign-off's
 power run on the densest workload (42.07 mW at the typical corner, with
 1.2 mW on each macro). An alignment is named by the position of one site

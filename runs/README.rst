@@ -18,6 +18,7 @@ route with the fixes      GDS, sign-off +44.8 0       +9.7  48       0   12,608
 clean checkout, 0e439ad   SIGNOFF PASS  +46.7 0       +7.5  48       0   12,608
 2:1 die, bump array       GDS, sign-off +44.8 0       +8.1  318      0   12,595
 release 1.0, d5e47ff      SIGNOFF PASS  +44.8 0       +8.1  318      0   12,595
+grid for worst alignment  GDS, sign-off +44.7 0       +9.8  358      0   12,650
 ========================= ============= ===== ======= ===== ======== === ======
 
 Synthesis slacks count wires by fan-out alone. Synthesis area is by Liberty,
@@ -26,8 +27,8 @@ LEF). Before routing, overflow is the global placer's; for a routed run it is
 the global router's count of tracks over the adjusted capacity, and DRC is
 the detailed router's count of violations. Routed slacks are extracted, and
 hold is the worst over all five modes at both corners. The slacks of the
-clean checkout, the 2:1 check run and the release are sign-off's own, the
-others the flow's.
+clean checkout, the 2:1 check run, the releases and the record run of the
+grid for the worst alignment are sign-off's own, the others the flow's.
 
 Records:
 
@@ -49,7 +50,12 @@ Records:
   macro clocks, with the mutant run.
 * ``liberty_check.rst``: the Liberty views against the flat block.
 * ``release_1_0.rst``: the release run.
+* ``bump_alignment.rst``: the drop at every alignment of the bump array,
+  the grid for the worst one and sign-off's drop there.
 
-``signoff.csv`` holds the main figures of the release run, as ``signoff run
---record`` wrote them; the record check holds later runs to within 2% of
-them.
+``signoff.csv`` holds the main figures of the record run of the layout
+with the grid for the worst alignment, as ``signoff run --record`` wrote
+them; the record check holds later runs to within 2% of them.
+``ir_alignment.tsv`` and ``ir_alignment_map.txt`` hold the drop sweep of the
+current layout and ``ir_alignment_1_0.tsv`` that of release 1.0's, as
+``make ir-sweep`` wrote them.

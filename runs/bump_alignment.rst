@@ -151,5 +151,30 @@ by point. On release 1.0's sources it fails:
 The grid-only estimate at the floorplan (``make ir-estimate``, logic spread
 evenly) gives 1.14% on VDD and 1.92% on VSS at the worst alignment.
 
+Record run
+----------
+
+``signoff run signoff/ssu.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions,clocks,goals
+--record -j 15`` on the rebuilt layout took 70 minutes, passed all ten
+checks (slack 120 of 120, clocks 52 of 52) and renewed ``runs/signoff.csv``:
+
+=================== ============ ============
+figure              1.0          1.1
+=================== ============ ============
+setup slack, SS     +44.8 ps     +44.7 ps
+hold slack          +8.1 ps      +9.8 ps
+power               41.84 mW     42.07 mW
+cell area           11,184 um2   11,239 um2
+wire length         701,670 um   691,238 um
+=================== ============ ============
+
+The worst setup path at SS is still in the write buffer's age logic
+(``u_wbuf.newest_age[3]`` to ``u_wbuf.old_pending[6]``), and the worst hold
+path at FF is a scan shift between two AGU registers. The port registers
+on ``clk`` arrive within 12.1 ps of their mean at SS. The sweep was run
+again with this run's power map, which is the same file byte for byte, and
+gives the committed ``runs/ir_alignment.tsv``.
+
 Every drop and power figure here rests on the register files' typical-only
 view and is an estimate.
