@@ -11,8 +11,8 @@ connect, time and power the block. Test access is described in the test
 integration notes, and the ports themselves in the interface specification.
 
 Unless a figure names another source, it is read from the final database of
-the 2:1 layout (``build/ssu/final``, with the parasitics extracted by the
-final stage).
+release 1.1 (``build/ssu/final``, with the parasitics extracted by the final
+stage).
 
 Outline
 -------
@@ -365,7 +365,7 @@ database, and copies the LEF, the SDCs and the Liberty views to
 them. ``make handoff-views`` copies those into ``handoff/``, where they are
 committed. Sign-off's ``rebuilt`` check holds every committed view to the
 build, so a layout run that changes a view fails until the view is
-committed again. The committed views are those of the 2:1 layout.
+committed again. The committed views are those of release 1.1.
 
 ======================== ======================================== =========================================
 view                     file                                     contents
@@ -426,8 +426,11 @@ Known limits
 
 * Every figure that involves the register files is an estimate, because
   their only Liberty view is typical.
-* The bump array's alignment and the 25 um pad are our assumption until the
-  chip confirms them.
+* The bump array's 50 um checkerboard and the 25 um pad are our assumption
+  until the chip confirms them. Its alignment to the block is free.
+* The drop over alignment comes from the grid analysis of ``make
+  ir-sweep``. Sign-off measured the two worst alignments, the worst for VDD
+  and the centred one.
 * The memory BIST can draw more power than the grid is sized for
   (estimate).
 * The GDS holds no layout for the register file, which the chip merges.

@@ -187,8 +187,8 @@ The chains are stitched by placement at every layout run, so their
 membership and order change from run to run. The scan stitching stage writes
 the listing of each run to ``build/ssu/6_scan_chains.tsv``, and the listing
 delivered with the hand-off views is the one of the run that produced them.
-The figures below are those of the final database of the 2:1 layout. We
-traced every chain in its final netlist from ``scan_in[k]`` to
+The figures below are those of the final database of release 1.1's layout.
+We traced every chain in its final netlist from ``scan_in[k]`` to
 ``scan_out[k]`` and found the cells in the listing's order, with the same
 polarities.
 
@@ -212,36 +212,36 @@ unload bits is the pad bit of the next load.
 chain cells   boundary  core  ring_clk  lockup before ``scan_in`` ``scan_out``
                                         position      x (um)      x (um)
 ===== ======= ========= ===== ========= ============= =========== ===========
-0     367     259       108   0         259           15.76       16.46
-1     367     89        278   0         89            17.22       17.96
-2     367     50        317   0         50            18.70       19.45
+0     367     255       112   0         255           15.76       16.46
+1     367     94        273   0         94            17.22       17.96
+2     367     44        323   0         44            18.70       19.45
 3     367     0         367   0         -             20.17       20.94
-4     367     243       124   0         243           21.68       22.43
-5     367     47        320   0         47            23.12       23.88
+4     367     247       120   0         247           21.68       22.43
+5     367     44        323   0         44            23.12       23.88
 6     367     47        320   0         47            24.64       25.36
 7     367     0         367   0         -             26.11       26.84
-8     367     346       21    0         346           27.60       28.34
-9     367     149       218   0         149           29.05       29.84
-10    367     4         363   0         4             30.54       31.31
+8     367     344       23    0         344           27.60       28.34
+9     367     150       217   0         150           29.05       29.84
+10    367     5         362   0         5             30.54       31.31
 11    368     0         368   0         -             32.02       32.77
 12    367     353       14    0         353           33.52       34.26
-13    367     197       170   0         197           35.00       35.72
+13    367     210       157   0         210           35.00       35.72
 14    367     0         367   0         -             36.50       37.23
 15    367     0         367   0         -             37.98       38.67
-16    367     186       181   0         186           39.43       40.19
-17    367     34        321   12        34, 355       40.91       41.66
-18    367     0         319   48        319           42.40       43.15
+16    367     181       186   0         181           39.43       40.19
+17    367     31        319   17        31, 350       40.91       41.66
+18    367     0         317   50        317           42.40       43.15
 19    367     0         367   0         -             43.89       44.60
 20    367     248       119   0         248           45.39       46.09
-21    367     74        293   0         74            46.86       47.57
+21    367     64        303   0         64            46.86       47.57
 22    367     5         358   4         5, 363        48.32       49.07
-23    368     0         340   28        340           49.81       50.55
-24    367     186       181   0         186           51.28       52.05
-25    367     102       265   0         102           52.75       53.48
+23    368     0         347   21        347           49.81       50.55
+24    367     187       180   0         187           51.28       52.05
+25    367     111       256   0         111           52.75       53.48
 26    367     0         367   0         -             54.22       54.98
 27    367     0         367   0         -             55.74       56.46
-28    367     224       143   0         224           57.21       57.95
-29    367     92        275   0         92            58.70       59.41
+28    367     219       148   0         219           57.21       57.95
+29    367     96        271   0         96            58.70       59.41
 30    367     0         367   0         -             60.16       60.88
 31    368     0         368   0         -             61.64       62.36
 ===== ======= ========= ===== ========= ============= =========== ===========
