@@ -23,6 +23,10 @@ not modelled, so this errs on the high side. Each analysis takes about 6 s
 on 2 threads, and the sweep takes about 5 minutes in six sessions side by
 side.
 
+The sweep stops on a power map from another layout: with release 1.0's map
+on the 1.1 database it ended with ``ir_sweep: FILLER_0_10 of the power map
+is not in the database``, and a failed session fails ``make ir-sweep``.
+
 A first sweep let a sliver of a pad (0.1 um over a strap's end) feed at its
 middle, which gave a full feed point for almost no pad and a 1.2% step
 between two alignments 1 um apart. A pad now feeds only at those of its five
