@@ -257,7 +257,9 @@ power run on the densest workload (42.07 mW at the typical corner, with
 1.2 mW on each macro). An alignment is named by the position of one site
 from the die's lower-left corner, and by whether VDD takes the sites whose
 column and row from it add up to an even or an odd number. The worse rail's
-drop, from ``runs/ir_alignment_map.txt``:
+drop on the grid analysis, from ``runs/ir_alignment_map.txt`` (``make
+ir-sweep`` on release 1.1's layout with the power map of its record run,
+``runs/bump_alignment.rst``):
 
 ::
 
