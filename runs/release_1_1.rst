@@ -28,4 +28,4 @@ build on which the record run and the sign-off ``ir`` runs of
 ``runs/bump_alignment.rst`` were made, and ``rebuilt`` found the nine
 committed hand-off views equal to the build.
 
-SIGNOFF_SECTION
+The sign-off command then started at 19:28 with the release bars.
