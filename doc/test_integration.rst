@@ -478,9 +478,9 @@ The count was 6,078 on the signed-off layout (clean-checkout run). The
 falling-edge ``wr_so`` does not change it, because ``wr_so`` still shows bit
 0 of the register in the same cycle as before, and the testbench still gives
 6,078 with the new register (``runs/bench_clock_activity.rst``). On the
-final netlist of the 2:1 layout, sign-off's gate simulation printed 6,078 in
+final netlist of release 1.1, sign-off's gate simulation printed 6,078 in
 all four of its ``test=wrapper`` runs (three random starts and all ones), on
-the synthesized netlist too (check run of ``runs/closure.rst``).
+the synthesized netlist too (``runs/release_1_1.rst``).
 
 What the tester holds
 ---------------------
