@@ -15,8 +15,8 @@ Sweep
 instance's power taken from sign-off's power run (its instance table) and
 1.2 mW added to each macro, as sign-off does. It covers one period of the
 array in x and y at 5 um steps with both assignments of the checkerboard
-(VDD on a site's even or odd diagonal), 200 alignments, and then 1 um steps
-within 4 um of the two worst. A pad partly over the die feeds only the
+(VDD on a site's even or odd diagonal), 200 alignments with the signed-off
+one and release 1.0's, and then 1 um steps within 4 um of the two worst. A pad partly over the die feeds only the
 straps under its part over the die, at the 5 um points that fall there, and
 a pad wholly off the die feeds nothing. The chip's metal beyond the block is
 not modelled, so this errs on the high side. Each analysis takes about 6 s
