@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Equivalence of the placed netlist with the RTL (check), or of a spoiled copy of it (fault)
+# Equivalence of the placed netlist with the RTL (check), of the final one (final), or of a
+# spoiled copy of the placed one (fault)
 set -euo pipefail
 
 mode=${1:-check}
@@ -20,8 +21,8 @@ read -r -a macros <<< "$(design macros)"
 # in the resolved build folder and reads everything from in/ below it.
 mkdir -p "${EQUIV_BUILD:-build/equiv}"
 run=$(realpath "${EQUIV_BUILD:-build/equiv}")
-if [ "$mode" = fault ]; then
-  run=$run/fault
+if [ "$mode" != check ]; then
+  run=$run/$mode
 fi
 rm -rf "$run/in" "$run/reports" "$run/logs"
 mkdir -p "$run/in" "$run/reports" "$run/logs"
@@ -46,7 +47,11 @@ write_netlist() {
     || { tail -20 "$run/logs/netlist_$name.log"; exit 1; }
 }
 write_netlist "$flow_build/2_floorplan.odb" floorplan
-write_netlist "$flow_build/7_place.odb" place
+if [ "$mode" = final ]; then
+  write_netlist "$flow_build/final/ssu.odb" final
+else
+  write_netlist "$flow_build/7_place.odb" place
+fi
 
 # Reference
 # The reference keeps the scan outputs, which the RTL drives low, so the first proof also shows
@@ -75,7 +80,11 @@ job() {
 # placed one with scan_en low. A single proof from the RTL to the placed netlist ended without an
 # answer after 13 minutes.
 job rtl_netlist --rtl --golden "in/${top}_ref.v" --candidate in/floorplan.v
-job netlist_place --golden in/floorplan_functional.v --candidate in/place_functional.v --constant scan_en=0
+if [ "$mode" = final ]; then
+  job netlist_final --golden in/floorplan_functional.v --candidate in/final_functional.v --constant scan_en=0
+else
+  job netlist_place --golden in/floorplan_functional.v --candidate in/place_functional.v --constant scan_en=0
+fi
 
 prove() {
   local name=$1 started status
@@ -86,6 +95,19 @@ prove() {
   grep -h "Verdict" "$run/logs/$name.log" | sed 's/^.*\] //' | cut -c1-300
   return "$status"
 }
+
+# The routed netlist, with the tree, repair buffers and spares, the same way
+if [ "$mode" = final ]; then
+  failed=0
+  prove rtl_netlist || failed=1
+  prove netlist_final || failed=1
+  if [ "$failed" != 0 ]; then
+    echo "equiv: FAILED (reports in $run/reports, logs in $run/logs)"
+    exit 1
+  fi
+  echo "equiv: the final netlist is equivalent to the RTL"
+  exit 0
+fi
 
 if [ "$mode" = check ]; then
   failed=0
