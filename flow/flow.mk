@@ -34,8 +34,8 @@ define place_route
 	$(PLACE_ROUTE) $(FLOW_SCRIPTS)/$(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn ir-estimate ir-sources ir-sweep scan-swap global-place scan-stitch place check-floorplan flow-clean
-.PHONY: check-gates check-gates-faults cts global-route route final gds views
+.PHONY: synth floorplan pdn ir-estimate ir-sources ir-sweep scan-swap global-place scan-stitch spares place check-floorplan flow-clean
+.PHONY: check-gates check-gates-faults check-floorplan-routed check-floorplan-faults cts global-route route final gds views
 .PHONY: flow-stamps
 flow-stamps:
 
@@ -46,8 +46,10 @@ ir-estimate: $(FLOW_BUILD)/3_ir_estimate.rpt
 scan-swap: $(FLOW_BUILD)/4_scan_swap.odb
 global-place: $(FLOW_BUILD)/5_global_place.odb
 scan-stitch: $(FLOW_BUILD)/6_scan_stitch.odb
+spares: $(FLOW_BUILD)/6_spares.odb
 place: $(FLOW_BUILD)/7_place.def
 check-floorplan: $(FLOW_BUILD)/check_floorplan.rpt
+check-floorplan-routed: $(FLOW_BUILD)/check_floorplan_routed.rpt
 cts: $(FLOW_BUILD)/8_cts.odb
 global-route: $(FLOW_BUILD)/9_global_route.odb
 route: $(FLOW_BUILD)/10_route.odb
@@ -172,8 +174,15 @@ $(FLOW_BUILD)/6_scan_stitch.def: $(FLOW_BUILD)/6_scan_stitch.odb ;
 
 $(FLOW_BUILD)/6_scan_chains.tsv: $(FLOW_BUILD)/6_scan_stitch.odb ;
 
+# Spare modules, after the chains so that none joins one
+$(FLOW_BUILD)/6_spares.inputs: $(FLOW_BUILD)/6_scan_stitch.odb $(FLOW_SCRIPTS)/spares.tcl $(FLOW_DIR)/spares.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_COMMON) flow-stamps
+	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
+
+$(FLOW_BUILD)/6_spares.odb: $(FLOW_BUILD)/6_spares.inputs
+	$(call place_route,spares.tcl,6_spares)
+
 # Placement with repair
-$(FLOW_BUILD)/7_place.inputs: $(FLOW_BUILD)/6_scan_stitch.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_COMMON) flow-stamps
+$(FLOW_BUILD)/7_place.inputs: $(FLOW_BUILD)/6_spares.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_COMMON) flow-stamps
 	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
 
 $(FLOW_BUILD)/7_place.def: $(FLOW_BUILD)/7_place.inputs
@@ -209,7 +218,7 @@ $(FLOW_BUILD)/11_final.inputs: $(FLOW_BUILD)/10_route.odb $(FLOW_SCRIPTS)/final.
 $(FLOW_BUILD)/final/ssu.def: $(FLOW_BUILD)/11_final.inputs
 	$(call place_route,final.tcl,11_final)
 
-$(FLOW_BUILD)/final/ssu.v $(FLOW_BUILD)/final/ssu.lef $(FLOW_BUILD)/final/ssu.spef: $(FLOW_BUILD)/final/ssu.def ;
+$(FLOW_BUILD)/final/ssu.v $(FLOW_BUILD)/final/ssu.lef $(FLOW_BUILD)/final/ssu.spef $(FLOW_BUILD)/final/ssu_spares.tsv: $(FLOW_BUILD)/final/ssu.def ;
 
 # GDS: the final DEF with the cell libraries' layouts. The register file ships no layout, so
 # it stays an empty cell, as its LEF abstract stands for it.
@@ -227,6 +236,27 @@ $(FLOW_BUILD)/final/ssu.gds: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/gds.py
 # Liberty views of the block, one corner a session
 $(FLOW_BUILD)/final/ssu_%.lib: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/views.tcl $(TIMING_MODEL_SETTINGS)
 	VIEW_CORNER=$* $(call place_route,views.tcl,13_views_$*)
+
+# Decap capacitance and leakage
+# The kit's Liberty has no entry for its decap cells, so both come from their transistor
+# netlists in the circuit simulator, at TT and SS, totalled over the final DEF.
+.PHONY: decap-report
+decap-report: $(FLOW_BUILD)/reports/decap.rpt
+
+$(FLOW_BUILD)/reports/decap.rpt: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/decap_spice.py
+	@mkdir -p $(@D)
+	python3 $(FLOW_SCRIPTS)/decap_spice.py --def $< --out $@ --work $(FLOW_BUILD)/decap_spice --platform $(PLATFORM_DIR)
+	@tail -12 $@
+
+# Leakage of the final netlist at TT and SS, from the kit's Liberty (the register files'
+# typical view serves both)
+.PHONY: leakage-report
+leakage-report: $(FLOW_BUILD)/final/ssu.v $(FLOW_SCRIPTS)/leakage.tcl
+	@mkdir -p $(FLOW_BUILD)/reports
+	@for corner in typical slow; do \
+	  LEAKAGE_CORNER=$$corner LEAKAGE_NETLIST=$< FLOW_THREADS=2 sta -exit $(FLOW_SCRIPTS)/leakage.tcl 2>&1 | grep -E "^LEAKAGE|rror" ; \
+	done | tee $(FLOW_BUILD)/reports/leakage.rpt
+	@test $$(grep -c "^LEAKAGE" $(FLOW_BUILD)/reports/leakage.rpt) -eq 2
 
 # Landing gates in every mode: constraints that match nothing, unconstrained endpoints, illegal
 # macros and supplies. The grid check needs legal rows, so the gates read the placed design.
@@ -270,16 +300,42 @@ check-gates-faults: $(FLOW_BUILD)/7_place.odb
 	if [ -n "$$missed" ]; then echo "check-gates-faults: not found:$$missed"; exit 1; fi
 
 # Floorplan and scan targets on the placed design
-$(FLOW_BUILD)/check_floorplan.inputs: $(FLOW_BUILD)/check_gates.rpt $(FLOW_BUILD)/7_place.def $(FLOW_SCRIPTS)/check_floorplan.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_DIR)/pin_order.tcl $(FLOW_DIR)/bumps.tcl signoff/ssu.toml $(FLOW_COMMON) flow-stamps
+$(FLOW_BUILD)/check_floorplan.inputs: $(FLOW_BUILD)/check_gates.rpt $(FLOW_BUILD)/7_place.def $(FLOW_SCRIPTS)/check_floorplan.tcl $(FLOW_SCRIPTS)/scan_common.tcl $(FLOW_DIR)/pin_order.tcl $(FLOW_DIR)/bumps.tcl $(FLOW_DIR)/spares.tcl signoff/ssu.toml $(FLOW_COMMON) flow-stamps
 	$(call content_stamp,$@,$(filter-out flow-stamps,$^))
 
 $(FLOW_BUILD)/check_floorplan.rpt: $(FLOW_BUILD)/check_floorplan.inputs
 	$(call place_route,check_floorplan.tcl,check_floorplan)
 
+# The same check on the routed database, where the decap items apply too
+$(FLOW_BUILD)/check_floorplan_routed.rpt: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/check_floorplan.tcl $(FLOW_DIR)/spares.tcl signoff/ssu.toml
+	CHECK_STAGE=final/ssu $(call place_route,check_floorplan.tcl,check_floorplan_routed)
+
+# Each spare or decap fault, planted in a copy of the placed or routed database, must make the
+# floorplan check fail.
+FLOORPLAN_FAULTS := spare_missing:7_place spare_untied:7_place spare_on_chain:7_place spare_unclocked:7_place \
+                    spare_far:7_place spare_in_strip:7_place spare_in_band:7_place decap_missing:final/ssu decap_in_halo:final/ssu
+
+check-floorplan-faults: $(FLOW_BUILD)/7_place.odb $(FLOW_BUILD)/final/ssu.def
+	@missed=""; \
+	for entry in $(FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; stage=$${entry##*:}; dir=$(FLOW_BUILD)/floorplan_faults/$$fault; \
+	  rm -rf $$dir; mkdir -p $$dir/logs; \
+	  FLOORPLAN_FAULT=$$fault CHECK_STAGE=$$stage FAULT_BUILD=$$dir $(PLACE_ROUTE) $(FLOW_SCRIPTS)/floorplan_faults.tcl \
+	    > $$dir/logs/fault.log 2>&1 || { tail -5 $$dir/logs/fault.log; exit 1; }; \
+	  if FLOW_BUILD=$$dir CHECK_STAGE=$$stage $(PLACE_ROUTE) $(FLOW_SCRIPTS)/check_floorplan.tcl > $$dir/logs/check.log 2>&1; then \
+	    echo "$$fault: check passed"; missed="$$missed $$fault"; \
+	  elif ! grep -q -h "^FAIL" $$dir/check_floorplan*.rpt 2>/dev/null; then \
+	    echo "$$fault: check stopped without a report"; tail -3 $$dir/logs/check.log; missed="$$missed $$fault"; \
+	  else \
+	    echo "$$fault: $$(grep -h '^FAIL' $$dir/check_floorplan*.rpt | tr '\n' ' ')"; \
+	  fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "check-floorplan-faults: not found:$$missed"; exit 1; fi
+
 # Hand-off copies
 # The LEF, the SDC of each mode and the Liberty views, as committed under handoff/. Each copy names
 # the script that wrote it in place of the router's header line, which names the tool.
-HANDOFF_VIEWS := ssu.lef $(foreach mode,$(GATE_MODES),ssu_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),ssu_$(corner).lib)
+HANDOFF_VIEWS := ssu.lef ssu_spares.tsv $(foreach mode,$(GATE_MODES),ssu_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),ssu_$(corner).lib)
 HANDOFF_BUILT := $(addprefix $(FLOW_BUILD)/handoff/,$(HANDOFF_VIEWS))
 ROUTER        := $(firstword $(PLACE_ROUTE))
 
@@ -294,6 +350,9 @@ endef
 $(FLOW_BUILD)/final/ssu_%.sdc: $(FLOW_BUILD)/final/ssu.def ;
 
 $(FLOW_BUILD)/handoff/ssu.lef: $(FLOW_BUILD)/final/ssu.lef
+	$(call handoff_copy,# Generated by flow/scripts/final.tcl (make handoff-views); do not edit)
+
+$(FLOW_BUILD)/handoff/ssu_spares.tsv: $(FLOW_BUILD)/final/ssu_spares.tsv
 	$(call handoff_copy,# Generated by flow/scripts/final.tcl (make handoff-views); do not edit)
 
 $(FLOW_BUILD)/handoff/ssu_%.sdc: $(FLOW_BUILD)/final/ssu_%.sdc

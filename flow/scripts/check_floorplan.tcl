@@ -2,14 +2,16 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_common.tcl]
 source $::env(FLOW_DIR)/pin_order.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "7_place"}]
+set routed [expr {$stage eq "final/ssu"}]
 read_db $build/$stage.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
-set report [open $build/check_floorplan.rpt w]
+set report [open $build/[expr {$routed ? "check_floorplan_routed" : "check_floorplan"}].rpt w]
 
 proc result {pass text} {
   global report failures
@@ -50,8 +52,17 @@ set outline [open $build/2_floorplan_outline.tsv]
 gets $outline
 lassign [split [gets $outline] \t] synthesized_area
 close $outline
-set start [expr {$synthesized_area / ($core_width * $core_height)}]
-result [expr {abs($start - 0.52) <= 0.01}] [format "starting utilization %.1f%% (52%%)" [expr {100 * $start}]]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set start [expr {($synthesized_area + $spare_area) / ($core_width * $core_height)}]
+result [expr {abs($start - 0.52) <= 0.01}] [format "starting utilization %.1f%% with the spares (52%%)" [expr {100 * $start}]]
+set spare_share [expr {$spare_area / ($core_width * $core_height)}]
+result [expr {$spare_area > 0 && $spare_share <= 0.01}] [format "spares %.1f um2, %.2f%% of the core (1%% at most)" $spare_area [expr {100 * $spare_share}]]
 
 # Bumps
 # The drop analysis must feed the grid exactly where the bump array does at its signed-off
@@ -116,9 +127,10 @@ foreach net {VDD VSS} {
 set cell_area 0.0
 set macro_area 0.0
 set band_area 0.0
-set band_depth 17.0
+set band_depth $port_band_depth
 set cells {}
 set macros {}
+set fill {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
@@ -126,6 +138,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] eq "CORE_SPACER"} {
+    lappend fill $inst
     continue
   }
   lappend cells $inst
@@ -194,6 +210,219 @@ foreach entry $macros {
 }
 result [expr {$intruders == 0}] "$intruders cells within $halo um of a macro"
 
+# Spare modules
+# Each module holds the mix of flow/spares.tcl and its own tie cell, one module for each lattice
+# point that the spare stage placed. Every input but a flop's clock is on the module's tie net,
+# every output but the tie's is open, the flops' clocks hang on the core tree, and no spare
+# joins a scan chain, stands in a halo or blockage, or lies farther than the reach from a cell.
+set lattice [open $build/reports/6_spares_lattice.tsv]
+gets $lattice
+set lattice_points 0
+while {[gets $lattice line] >= 0} {
+  incr lattice_points
+}
+close $lattice
+set per_module [dict create $spare_tie 1]
+foreach {role master_name count} $spare_cells {
+  dict incr per_module $master_name $count
+}
+set spare_masters [dict create]
+set module_cells [dict create]
+set untied 0
+set driven 0
+set chained_spares 0
+set halo_spares 0
+set unclocked 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> module]} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  dict incr spare_masters $master_name
+  dict lappend module_cells $module $inst
+  set tie_net [$block findNet ${module}_tie_low]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$pin eq $spare_clocked_pin && [regexp $scan_flop $master_name]} {
+        if {$net eq "NULL" || [clock_root $net] ne "cell:u_clock_mux.u_merge"} {
+          incr unclocked
+        }
+      } elseif {$net eq "NULL" || $tie_net eq "NULL" || $net ne $tie_net} {
+        incr untied
+      }
+    } elseif {$master_name eq $spare_tie} {
+      if {$net eq "NULL" || $tie_net eq "NULL" || $net ne $tie_net} {
+        incr untied
+      }
+    } elseif {$net ne "NULL"} {
+      incr driven
+    }
+    if {[regexp $scan_flop $master_name] && $pin in {SI QN} && $net ne "NULL" && ($tie_net eq "NULL" || $net ne $tie_net)} {
+      incr chained_spares
+    }
+  }
+  set box [$inst getBBox]
+  foreach entry $macros {
+    set macro [[lindex $entry 1] getBBox]
+    if {[microns [$box xMax]] > [microns [$macro xMin]] - $halo && [microns [$box xMin]] < [microns [$macro xMax]] + $halo &&
+        [microns [$box yMax]] > [microns [$macro yMin]] - $halo && [microns [$box yMin]] < [microns [$macro yMax]] + $halo} {
+      incr halo_spares
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set blocked [$blockage getBBox]
+    if {[$box xMax] > [$blocked xMin] && [$box xMin] < [$blocked xMax] && [$box yMax] > [$blocked yMin] && [$box yMin] < [$blocked yMax]} {
+      incr halo_spares
+    }
+  }
+}
+set modules [dict size $module_cells]
+set mix_wrong 0
+dict for {master_name count} $per_module {
+  set found [expr {[dict exists $spare_masters $master_name] ? [dict get $spare_masters $master_name] : 0}]
+  if {$found != $count * $lattice_points} {
+    incr mix_wrong
+  }
+}
+set extra_masters 0
+set spare_count 0
+dict for {master_name count} $spare_masters {
+  incr spare_count $count
+  if {![dict exists $per_module $master_name]} {
+    incr extra_masters
+  }
+}
+result [expr {$modules == $lattice_points && $mix_wrong == 0 && $extra_masters == 0}] \
+  "$spare_count spare cells in $modules modules for $lattice_points lattice points, $mix_wrong cells off the module's count, $extra_masters foreign"
+result [expr {$modules > 0 && $untied == 0 && $driven == 0}] "$untied spare inputs off the module's tie cell, $driven spare outputs connected"
+result [expr {$modules > 0 && $unclocked == 0}] "$unclocked spare flops without the core clock"
+result [expr {$modules > 0 && $chained_spares == 0}] "$chained_spares spare flops on a scan chain"
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach zone [spare_pin_zones $block] {
+    lassign $zone x0 y0 x1 y1
+    if {[microns [$box xMax]] > $x0 && [microns [$box xMin]] < $x1 && [microns [$box yMax]] > $y0 && [microns [$box yMin]] < $y1} {
+      incr halo_spares
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [microns [[$inst getBBox] yMin]] < $core_lly + $port_band_depth} {
+    incr halo_spares
+  }
+}
+result [expr {$modules > 0 && $halo_spares == 0}] "$halo_spares spares within $halo um of a macro, in a macro's pin strip, the port band or a blockage"
+
+# Reach: every standard cell within the stated distance of a module's centre
+set centres {}
+dict for {module insts} $module_cells {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  lappend centres [list [microns [expr {$sum_x / [llength $insts]}]] [microns [expr {$sum_y / [llength $insts]}]]]
+}
+# Cells between the macros lie above the macro row's lower halo and east of the first pin strip.
+set row_bottom ""
+set row_west ""
+foreach entry $macros {
+  set box [[lindex $entry 1] getBBox]
+  if {$row_bottom eq "" || [microns [$box yMin]] < $row_bottom} {
+    set row_bottom [microns [$box yMin]]
+  }
+}
+foreach zone [spare_pin_zones $block] {
+  if {$row_west eq "" || [lindex $zone 0] < $row_west} {
+    set row_west [lindex $zone 0]
+  }
+}
+set row_bottom [expr {$row_bottom - $spare_macro_halo}]
+set farthest [dict create cells 0.0 channels 0.0 band 0.0]
+set beyond [dict create cells 0 channels 0 band 0]
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set nearest ""
+  foreach centre $centres {
+    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$y > $row_bottom && $x > $row_west} {
+    set class channels
+  } elseif {$y < $core_lly + $port_band_depth} {
+    set class band
+  } else {
+    set class cells
+  }
+  set reach [dict get [dict create cells $spare_reach channels $spare_channel_reach band $spare_band_reach] $class]
+  if {$nearest eq "" || $nearest > $reach} {
+    dict incr beyond $class
+  }
+  if {$nearest ne "" && $nearest > [dict get $farthest $class]} {
+    dict set farthest $class $nearest
+  }
+}
+result [expr {$modules > 0 && [dict get $beyond cells] == 0}] [format "%d cells farther than %.0f um from a spare module (farthest %.1f um)" \
+  [dict get $beyond cells] $spare_reach [dict get $farthest cells]]
+result [expr {$modules > 0 && [dict get $beyond channels] == 0}] [format "%d cells between the macros farther than %.0f um from a spare module (farthest %.1f um)" \
+  [dict get $beyond channels] $spare_channel_reach [dict get $farthest channels]]
+result [expr {$modules > 0 && [dict get $beyond band] == 0}] [format "%d cells of the port band farther than %.0f um from a spare module (farthest %.1f um)" \
+  [dict get $beyond band] $spare_band_reach [dict get $farthest band]]
+
+# Decap and fill, on the routed database
+# Row gaps hold decap, the largest that fits first, and fillers for the rest, all placed before
+# detailed routing and clear of the macros' halos and any blockage.
+if {$routed} {
+  set decaps 0
+  set decap_area 0.0
+  set fill_area 0.0
+  set misplaced_fill 0
+  foreach inst $fill {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match DECAP* [$master getName]]} {
+      incr decaps
+      set decap_area [expr {$decap_area + $area}]
+    } else {
+      set fill_area [expr {$fill_area + $area}]
+    }
+    set box [$inst getBBox]
+    foreach entry $macros {
+      set macro [[lindex $entry 1] getBBox]
+      if {[microns [$box xMax]] > [microns [$macro xMin]] - $halo && [microns [$box xMin]] < [microns [$macro xMax]] + $halo &&
+          [microns [$box yMax]] > [microns [$macro yMin]] - $halo && [microns [$box yMin]] < [microns [$macro yMax]] + $halo} {
+        incr misplaced_fill
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set blocked [$blockage getBBox]
+      if {[$box xMax] > [$blocked xMin] && [$box xMin] < [$blocked xMax] && [$box yMax] > [$blocked yMin] && [$box yMin] < [$blocked yMax]} {
+        incr misplaced_fill
+      }
+    }
+  }
+  result [expr {$decaps > 0}] [format "%d decap cells, %.1f um2 (%.1f%% of the core), and %.1f um2 of fillers" \
+    $decaps $decap_area [expr {100 * $decap_area / ($core_width * $core_height)}] $fill_area]
+  result [expr {[llength $fill] > 0 && $misplaced_fill == 0}] "$misplaced_fill decap or filler cells within $halo um of a macro or in a blockage"
+}
+
 # Pins
 set macro_west [lindex $macros 0 0]
 foreach edge {south north} {
@@ -234,21 +463,30 @@ foreach edge {south north} {
 # Signals stay on M7 and below: the flow's setting, every pin and every signal wire.
 set top_signal [lindex [split $signal_layers -] 1]
 result [expr {$top_signal in {M2 M3 M4 M5 M6 M7}}] "signal layers of the flow $signal_layers"
-set high 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getName] in {M8 M9}} {
+# Signal wires exist only once routed, and are read from the DEF's regular nets.
+if {$routed} {
+  set high 0
+  set wired 0
+  set def [open $build/final/ssu.def]
+  set in_nets 0
+  while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$in_nets} {
+      if {[regexp {(ROUTED|NEW) M[1-9] } $line]} {
+        incr wired
+      }
+      if {[regexp {(ROUTED|NEW) M[89] } $line]} {
         incr high
       }
     }
   }
+  close $def
+  result [expr {$wired > 0}] "$wired routed signal wire segments read from the DEF"
+  result [expr {$high == 0}] "$high signal wire segments on M8 or M9"
 }
-result [expr {$high == 0}] "$high signal wire shapes on M8 or M9"
 
 # Scan chains
 # Each chain runs from scan_in to scan_out of its number; lengths lie within 2% of each other,
@@ -258,7 +496,7 @@ result [expr {$high == 0}] "$high signal wire shapes on M8 or M9"
 proc chain_load {net output} {
   global block scan_flop
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       if {[$block findBTerm $output] in [$net getBTerms]} {
@@ -326,7 +564,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set scan_flops 0
 foreach inst $cells {
-  if {[regexp $scan_flop [[$inst getMaster] getName]]} {
+  if {[regexp $scan_flop [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

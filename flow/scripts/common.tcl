@@ -49,18 +49,37 @@ proc save_stage {name} {
 
 # Port band
 # The port registers, their hold gates and port buffers fill a band 17 um deep along the south
-# edge, which must stay at 65% or less. Global placement takes the band at 90% of its target
-# density, so that other logic settles north of it; the blockage goes once the cells stand.
+# edge, which must stay at 65% or less once hold and slew repair have added their buffers, about
+# five points. Global placement takes the band at 90% of its target density, so that other logic
+# settles north of it; the blockage goes once the cells stand.
 set port_band_depth 17.0
+
+# Westmost macro corner
+# The merge logic that feeds the westmost register file packs against its open pin edge and its
+# lower corner, where the macro takes the horizontal tracks, and global routing overflows there.
+# Global placement takes that corner at 75% of its target density.
+set macro_corner_reach 15.0
 
 proc global_placement_with_port_band {args} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set depth [expr {round($::port_band_depth * [$block getDbUnitsPerMicron])}]
+  set depth [expr {round($::port_band_depth * $dbu)}]
   set band [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $depth}]]
   $band setMaxDensity 90
+  set west ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ($west eq "" || [[$inst getBBox] xMin] < [[$west getBBox] xMin])} {
+      set west $inst
+    }
+  }
+  set macro [$west getBBox]
+  set reach [expr {round($::macro_corner_reach * $dbu)}]
+  set corner [odb::dbBlockage_create $block [expr {[$macro xMin] - $reach}] [expr {[$macro yMin] - $reach}] [$macro xMax] [$core yMax]]
+  $corner setMaxDensity 75
   global_placement {*}$args
   odb::dbBlockage_destroy $band
+  odb::dbBlockage_destroy $corner
 }
 
 # Modes and scenes after placement

@@ -54,9 +54,28 @@ write_def $final/ssu.def
 set physical_cells [list TAPCELL_ASAP7_75t_R]
 foreach flavour {L R SL} {
   lappend physical_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  foreach size {10 6 4 2 1} {
+    lappend physical_cells DECAPx${size}_ASAP7_75t_$flavour
+  }
 }
 write_verilog -remove_cells $physical_cells $final/ssu.v
 write_abstract_lef $final/ssu.lef
+
+# Spare list
+# Every spare with its module and lower-left corner, for a later metal-only fix
+set dbu [$block getDbUnitsPerMicron]
+set spares {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> module]} {
+    lassign [$inst getLocation] x y
+    lappend spares [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $module [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+  }
+}
+set spare_list [open $final/ssu_spares.tsv w]
+puts $spare_list "module\tinstance\tcell\tx_um\ty_um\torientation"
+puts $spare_list [join [lsort $spares] \n]
+close $spare_list
 foreach mode $modes {
   set_mode $mode
   write_sdc $final/ssu_$mode.sdc

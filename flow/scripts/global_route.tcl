@@ -20,10 +20,15 @@ global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 
 # Repair on the global routes
 # Setup and hold in every mode at both corners; hold keeps a margin for the extracted wires.
+# Slews are held to 40% of the Liberty limit (128 ps at SS). A gate's output takes the worst
+# slew of all its inputs in sign-off's timer, but only its own input's in a path through it,
+# which is how the Liberty view is timed: a 194 ps input slew on one gate put the view's
+# l1_ready setup 2.3 ps short of the block's.
 set hold_margin 5
+set slew_margin 60
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,4 +1,4 @@
-"""Layout picture of a DEF: cells by unit, macros, outline."""
+"""Layout picture of a DEF: cells by unit, spares, macros, outline."""
 import os
 import re
 import sys
@@ -47,6 +47,7 @@ layout.dbu = 0.001
 top = layout.create_cell("ssu")
 layers = {name: layout.layer(index + 1, 0) for index, (name, _) in enumerate(units)}
 other_layer = layout.layer(50, 0)
+spare_layer = layout.layer(54, 0)
 macro_layer = layout.layer(51, 0)
 outline_layer = layout.layer(52, 0)
 
@@ -78,7 +79,7 @@ with open(def_file) as text:
             if master.startswith("fakeregfile"):
                 top.shapes(macro_layer).insert(box)
                 continue
-            layer = other_layer
+            layer = spare_layer if name.startswith("spare_") else other_layer
             for unit, _ in units:
                 if name.startswith(unit + "."):
                     layer = layers[unit]
@@ -89,7 +90,7 @@ with open(def_file) as text:
 text_layer = layout.layer(53, 0)
 die_box = top.bbox_per_layer(outline_layer).to_dtype(layout.dbu)
 entries = [(layers[unit], labels[unit]) for unit, _ in units]
-entries += [(macro_layer, "register files"), (other_layer, "other cells")]
+entries += [(macro_layer, "register files"), (spare_layer, "spare modules"), (other_layer, "other cells")]
 columns = 5
 step_x = die_box.width() / columns
 for number, (layer, label) in enumerate(entries):
@@ -107,7 +108,7 @@ view.select_cell(view.cellview(index).layout().cell("ssu").cell_index(), index)
 
 # Other cells grey, behind the registers of each unit
 styles = [(other_layer, 0xc8c8c8, 0)] + [(layers[unit], colour, 0) for unit, colour in units]
-styles += [(macro_layer, 0x202020, 0), (outline_layer, 0x000000, 1), (text_layer, 0x000000, 1)]
+styles += [(macro_layer, 0x202020, 0), (spare_layer, 0xff0000, 0), (outline_layer, 0x000000, 1), (text_layer, 0x000000, 1)]
 for layer, colour, pattern in styles:
     props = lay.LayerPropertiesNode()
     props.source = f"{layout.get_info(layer).layer}/0@1"
@@ -123,4 +124,4 @@ view.set_config("text-color", "#000000")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 800, 480)
-print(f"picture: {sum(top.shapes(layer).size() for layer in [other_layer, macro_layer] + list(layers.values()))} cells drawn")
+print(f"picture: {sum(top.shapes(layer).size() for layer in [other_layer, macro_layer, spare_layer] + list(layers.values()))} cells drawn")

@@ -1,6 +1,6 @@
 # Placement with design and setup repair
 source [file join [file dirname [info script]] common.tcl]
-load_stage 6_scan_stitch
+load_stage 6_spares
 
 set_thread_count $::env(PLACE_THREADS)
 set_dont_use $dont_use_cells

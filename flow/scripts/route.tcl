@@ -1,4 +1,4 @@
-# Detailed routing on M2 to M7, and fillers
+# Decap, fillers and detailed routing on M2 to M7
 set corners {slow fast}
 source [file join [file dirname [info script]] common.tcl]
 load_scenes 9_global_route 9_global_route
@@ -17,19 +17,24 @@ if {$antennas > 0} {
   error "route: $antennas antenna violations on the global routes"
 }
 
-# Detailed routing
-detailed_route -output_drc $reports/10_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-
-# Fillers
-# Every row is filled, after routing, with fill cells that hold no metal but the rails. Each
-# threshold flavour needs its own, so that a gap takes the implant of its neighbours.
-set fillers {}
+# Decap and fillers
+# Row gaps take decap, the largest that fits first, and fillers for what is left. They go in
+# before detailed routing, once the tree, repair and spares stand, so that the router works round
+# them; decap added after routing can break spacing to the wires. Each threshold flavour has its
+# own cells, so that a gap takes the implant of its neighbours.
+set fill_cells {}
 foreach flavour {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$flavour
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
-filler_placement $fillers
+filler_placement $fill_cells
 global_connect
 check_placement
+
+# Detailed routing
+detailed_route -output_drc $reports/10_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 save_stage 10_route
 write_modes 10_route

@@ -1,9 +1,15 @@
-# Netlists of a placed stage for equivalence
+# Netlists of a placed or routed stage for equivalence
 read_db $::env(NETLIST_DB)
 set block [ord::get_db_block]
 
-# Tap cells have no function and no Liberty view.
+# Tap, decap and fill cells have no function and no Liberty view.
 set physical_cells {TAPCELL_ASAP7_75t_R}
+foreach flavour {L R SL} {
+  lappend physical_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  foreach size {10 6 4 2 1} {
+    lappend physical_cells DECAPx${size}_ASAP7_75t_$flavour
+  }
+}
 
 write_verilog -remove_cells $physical_cells $::env(NETLIST_OUT)
 
