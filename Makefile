@@ -38,20 +38,21 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
+EARLY_JOBS ?= 4
 early: $(FLOW_BUILD)/7_place.def
-	$(SIGNOFF) run $(CONFIG) --early $< -j 4 --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $< -j $(EARLY_JOBS) --out build/signoff/early
 
 # Landing checks
-# The function checks and the layout branch run side by side under make -j2.
+# Under make -j4 the function checks start at once, and the floorplan check, equivalence and the
+# early run start side by side as soon as the flow has placed the design. The early run is the
+# longest; .ci/run gives it ten jobs.
 ci: ci-function ci-layout reset-check
 	@echo "CI: every step passed"
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci-function
 
-ci-layout: check-floorplan
-	$(MAKE) equiv
-	$(MAKE) early
+ci-layout: check-floorplan equiv early
 
 # SLVT share of the final design
 check-vt: $(FLOW_BUILD)/final/ssu.def
@@ -77,7 +78,7 @@ picture: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/picture.py
 # (SIGNOFF_ARGS=--release for the release bars; a release compares with runs/signoff.csv,
 # which signoff run --record renews in a run of its own)
 SIGNOFF_ARGS ?=
-signoff: handoff check-floorplan check-vt reset-check scan-shift check-liberty
+signoff: handoff check-floorplan check-floorplan-routed check-vt reset-check scan-shift check-liberty equiv-final
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
 
 clean:
