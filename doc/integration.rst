@@ -11,7 +11,7 @@ connect, time and power the block. Test access is described in the test
 integration notes, and the ports themselves in the interface specification.
 
 Unless a figure names another source, it is read from the final database of
-release 1.1 (``build/ssu/final``, with the parasitics extracted by the final
+release 1.2 (``build/ssu/final``, with the parasitics extracted by the final
 stage).
 
 Outline
@@ -251,43 +251,42 @@ Drop over alignment
 
 The drop was computed at every alignment of the array over one period, at
 5 um steps in x and y with both rail assignments and at 1 um steps near the
-worst (``make ir-sweep``, 358 alignments, ``runs/ir_alignment.tsv``). The
+worst (``make ir-sweep``, 317 alignments, ``runs/ir_alignment.tsv``). The
 analysis runs on the routed database with each cell's power from sign-off's
-power run on the densest workload (42.07 mW at the typical corner, with
+power run on the densest workload (42.44 mW at the typical corner, with
 1.2 mW on each macro). An alignment is named by the position of one site
 from the die's lower-left corner, and by whether VDD takes the sites whose
 column and row from it add up to an even or an odd number. The worse rail's
 drop on the grid analysis, from ``runs/ir_alignment_map.txt`` (``make
-ir-sweep`` on release 1.1's layout with the power map of its record run,
-``runs/bump_alignment.rst``):
+ir-sweep`` on release 1.2's layout with the power map of its record run):
 
 ::
 
     VDD on even sites: worse rail's drop (%), x across, y down
        y\x     0     5    10    15    20    25    30    35    40    45
-         0  1.10  1.08  1.12  1.44  1.35  1.26  1.19  1.11  1.11  1.10
-         5  1.06  1.05  1.09  1.36  1.28  1.20  1.14  1.08  1.07  1.08
-        10  1.00  1.03  1.07  1.27  1.20  1.13  1.09  1.05  1.04  1.05
-        15  1.45  1.50  1.51  1.95  1.83  1.81  1.73  1.63  1.53  1.43
-        20  1.36  1.42  1.42  1.87  1.76  1.73  1.66  1.55  1.45  1.34
-        25  1.27  1.34  1.34  1.78  1.67  1.65  1.57  1.47  1.37  1.28
-        30  1.22  1.29  1.29  1.70  1.59  1.56  1.50  1.40  1.31  1.23
-        35  1.20  1.27  1.26  1.63  1.52  1.49  1.43  1.35  1.26  1.20
-        40  1.18  1.25  1.24  1.56  1.46  1.42  1.38  1.30  1.22  1.19
-        45  1.16  1.22  1.21  1.50  1.40  1.35  1.32  1.25  1.18  1.17
+         0  1.11  1.08  1.10  1.36  1.26  1.18  1.10  1.07  1.05  1.09
+         5  1.06  1.05  1.06  1.28  1.19  1.10  1.03  1.03  1.02  1.06
+        10  1.01  0.99  1.00  1.20  1.10  1.01  0.97  0.97  0.97  1.01
+        15  1.36  1.32  1.35  1.97  1.85  1.83  1.75  1.64  1.54  1.44
+        20  1.28  1.24  1.27  1.88  1.77  1.75  1.67  1.56  1.46  1.35
+        25  1.19  1.17  1.18  1.80  1.69  1.66  1.59  1.48  1.38  1.27
+        30  1.13  1.12  1.11  1.72  1.61  1.58  1.51  1.41  1.32  1.22
+        35  1.10  1.09  1.08  1.64  1.54  1.50  1.45  1.36  1.27  1.20
+        40  1.09  1.07  1.07  1.58  1.48  1.44  1.39  1.31  1.24  1.18
+        45  1.07  1.04  1.06  1.51  1.41  1.36  1.33  1.26  1.19  1.16
 
     VDD on odd sites: worse rail's drop (%), x across, y down
        y\x     0     5    10    15    20    25    30    35    40    45
-         0  1.13  1.18  1.18  1.41  1.32  1.26  1.24  1.18  1.13  1.13
-         5  1.10  1.14  1.14  1.32  1.22  1.16  1.15  1.10  1.06  1.09
-        10  1.07  1.09  1.10  1.21  1.11  1.04  1.04  0.99  1.00  1.02
-        15  1.43  1.41  1.51  2.00  1.88  1.77  1.67  1.55  1.56  1.46
-        20  1.35  1.30  1.39  1.89  1.77  1.66  1.55  1.44  1.44  1.33
-        25  1.27  1.23  1.27  1.79  1.68  1.55  1.44  1.32  1.32  1.23
-        30  1.20  1.17  1.21  1.73  1.61  1.49  1.37  1.26  1.25  1.18
-        35  1.17  1.14  1.18  1.67  1.56  1.44  1.33  1.22  1.22  1.16
-        40  1.15  1.13  1.16  1.60  1.50  1.39  1.29  1.19  1.18  1.14
-        45  1.12  1.11  1.14  1.53  1.43  1.33  1.24  1.15  1.15  1.12
+         0  1.05  1.01  1.04  1.43  1.33  1.27  1.25  1.19  1.14  1.13
+         5  1.02  0.98  1.01  1.33  1.23  1.17  1.16  1.11  1.07  1.09
+        10  0.99  0.94  0.95  1.21  1.12  1.05  1.05  1.00  1.00  1.02
+        15  1.44  1.36  1.40  1.93  1.81  1.71  1.61  1.50  1.50  1.41
+        20  1.36  1.29  1.31  1.82  1.71  1.60  1.50  1.40  1.40  1.32
+        25  1.28  1.22  1.25  1.73  1.62  1.50  1.40  1.30  1.30  1.24
+        30  1.21  1.16  1.19  1.66  1.55  1.44  1.34  1.24  1.24  1.18
+        35  1.18  1.13  1.16  1.60  1.49  1.39  1.29  1.20  1.20  1.15
+        40  1.16  1.12  1.15  1.53  1.43  1.33  1.24  1.16  1.15  1.14
+        45  1.14  1.10  1.13  1.46  1.35  1.26  1.18  1.11  1.10  1.12
 
 The drop jumps between y = 10 and 15 um. With a row of sites at 10 um, the
 row at 110 um still feeds the top of the M9 straps. From about 13 um on its
@@ -297,16 +296,22 @@ where that row has no site of one rail near the six register files at the
 east end, which then draw their current from a bump 80 um to the south. The
 worst alignment is a site at (12, 13) um with VDD on the even sites, where
 VSS's bumps stand at (62, 13), (162, 13), (12, 63) and (112, 63). Sign-off's
-``ir`` measured it, the worst alignment for VDD and our first assumption,
-the die centred between four sites:
+``ir`` measured it on the 1.2 layout, and on the 1.1 layout also the worst
+alignment for VDD and our first assumption, the die centred between four
+sites:
 
-=================================== =============== =============== =========
+=================================== =============== =============== ===============
 alignment (site, VDD on)            VDD             VSS             source
-=================================== =============== =============== =========
-(12, 13), even, worst               1.52% (10.6 mV) 2.29% (16.0 mV) sign-off
-(15, 13), odd, worst for VDD        2.12% (14.9 mV) 1.52% (10.7 mV) sign-off
-(29.22, 27.11), even, die centred   1.19% (8.3 mV)  1.63% (11.4 mV) sign-off
-=================================== =============== =============== =========
+=================================== =============== =============== ===============
+(12, 13), even, worst               1.40% (9.8 mV)  2.31% (16.2 mV) sign-off, 1.2
+(12, 13), even                      1.52% (10.6 mV) 2.29% (16.0 mV) sign-off, 1.1
+(15, 13), odd, worst for VDD in 1.1 2.12% (14.9 mV) 1.52% (10.7 mV) sign-off, 1.1
+(29.22, 27.11), even, die centred   1.19% (8.3 mV)  1.63% (11.4 mV) sign-off, 1.1
+=================================== =============== =============== ===============
+
+On the 1.2 layout the grid analysis puts VDD's worst at (15, 15) with VDD
+on the odd sites, 1.93% (VSS 1.38% there), and the centred alignment at
+1.11% and 1.54%.
 
 The specification allows 3% static drop per rail at 1.25 times the power of
 the densest workload, which is 2.4% (16.8 mV at the typical corner's 0.7 V,
@@ -362,12 +367,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views to ``build/ssu/final/`` from the routed
-database, and copies the LEF, the SDCs and the Liberty views to
+database, and copies the LEF, the spare list, the SDCs and the Liberty views to
 ``build/ssu/handoff/`` with a first line that names the script that wrote
 them. ``make handoff-views`` copies those into ``handoff/``, where they are
 committed. Sign-off's ``rebuilt`` check holds every committed view to the
 build, so a layout run that changes a view fails until the view is
-committed again. The committed views are those of release 1.1.
+committed again. The committed views are those of release 1.2.
 
 ======================== ======================================== =========================================
 view                     file                                     contents
@@ -388,6 +393,8 @@ SPEF                     ``build/ssu/final/ssu.spef``             the extracted 
 DEF                      ``build/ssu/final/ssu.def``              the routed design, as sign-off reads it
 scan chain listing       ``build/ssu/6_scan_chains.tsv``          each chain's flops in shift order, with
                                                                   clock branch and inversion count
+spare list               ``handoff/ssu_spares.tsv``               every spare cell with its module, cell,
+                                                                  lower-left corner and orientation
 ======================== ======================================== =========================================
 
 The GDS, netlist, SPEF, DEF and chain listing are not committed and are
@@ -422,6 +429,37 @@ capture at 800 MHz), bist and serial (the core on ``wrck``). The source
 constraints (``flow/constraints/ssu.sdc``) pick the mode from the
 environment variable ``SIGNOFF_MODE`` or the Tcl variable ``ssu_mode``, and
 take func when neither is set.
+
+Metal-only changes
+------------------
+
+The base layers carry 65 spare modules of 15 cells each on a lattice over
+the standard-cell area (design specification, section Spare cells and decap),
+and every row gap holds decap or a filler. ``handoff/ssu_spares.tsv`` lists
+each spare with its module, so that a fix can pick the nearest free cells.
+Every standard cell lies within 22 um of a module (31 um for the hold
+buffers and clock gates between the macros, 29 um for the port band).
+
+A metal-only change keeps every cell, spare, tap, decap and filler where it
+is, with its master, and changes only the wiring on M2 to M7 and the vias
+V1 to V6. The cells' own M1, the rails and the grid on M5 to M9 stay as they
+are. A fix uses a spare like this:
+
+- take the input off the module's tie net (``spare_NN_tie_low``) and join it
+  to the new signal, leaving the other inputs tied;
+- join the spare's open output to its loads;
+- for a flop, rewire ``D`` and ``QN`` only, since its clock already hangs on
+  a leaf of the core tree and its scan input and enable stay tied (the new
+  register is then not on a scan chain);
+- for the clock gate, join ``CLK`` to the nearest leaf of the core tree and
+  take ``GCLK`` to the flops that it gates;
+- swap a spare to the LVT or SLVT cell of the same footprint where the new
+  path needs the speed.
+
+The fix's own sign-off configuration holds the base layers with a
+``[frozen]`` table that keeps ``base_layers`` (the same cells in the same
+places, fill too), ``pins``, ``pin_order`` and ``outline``, with the 1.2
+routed database as its start, and re-runs every check of this block.
 
 Known limits
 ------------

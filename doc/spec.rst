@@ -427,7 +427,9 @@ the serial boundary chain meets the interfaces in the same order but runs
 back and forth inside each one. The pins use M3, M5 and M7 at about 67 nm a
 pin, which gives the spans below. Their port registers, wrapper hold gates
 and port buffers sit beneath them in a band 16 to 17 um deep along the edge,
-at 65% utilization or less. Pipeline and skid registers sit north of the
+at 65% utilization or less once hold and slew repair have added their
+buffers. Global placement takes the band at 85% of its target density, which
+leaves room for those buffers. Pipeline and skid registers sit north of the
 band.
 
 =========== ====== ================ ==============================================
@@ -441,9 +443,108 @@ probes      114    189 to 197       probe compare
 
 The 13 macros stand in mirrored pairs along the north edge over the centre and
 east, pin edges facing each other across a common channel wide enough for hold
-buffers. Six pairs and a single macro take about 147 um from the east corner
+buffers. The westmost macro has no partner, and the merge logic that feeds it
+packs against its open pin edge and lower corner, where the macro takes the
+horizontal tracks. Global placement therefore holds the area within 15 um of
+that edge and corner at 75% of its target density. Without the limit the
+first global route overflowed 358 tracks in release 1.1, most of them there,
+and 423 to 507 with the spares. With it the overflow is 210 tracks. Six pairs and a single macro take about 147 um from the east corner
 (planning estimate). The 82 pins of the clocks, resets, ring, wrapper and scan
 use the free west part of the north edge, beside the test clock mux.
+
+Spare cells and decap
+---------------------
+
+Once a chip's base layers are taped out, a logic fix can only be made in
+metal, from cells that are already placed. The block therefore carries spare
+modules on a lattice over the standard-cell area, and fills its row gaps with
+decap.
+
+A module holds the cells that a small fix of this design needs. We sized it
+from three typical fixes:
+
+- a register bit that gains an enable: a flop, an AND-OR for the hold path
+  and a NOR to take the enable against the flop's inverted output (``QN``),
+  or the clock gate for a group of bits;
+- a compare term that changes: an XOR for the new bit, a NAND or NOR to fold
+  it into the term, an OR-AND where a qualifier joins, an inverter for the
+  polarity;
+- a port value held one more cycle: a flop for the bit and an AND-OR to
+  select it, with a buffer where the new wire is long.
+
+=============== ====================== ===== ==============
+role            cell                   count area (um2)
+=============== ====================== ===== ==============
+flop            SDFHx1_ASAP7_75t_R     2     0.729
+clock gate      ICGx1_ASAP7_75t_R      1     0.262
+inverter        INVx2_ASAP7_75t_R      2     0.117
+buffer          BUFx2_ASAP7_75t_R      2     0.146
+NAND            NAND2x1_ASAP7_75t_R    2     0.175
+NOR             NOR2x1_ASAP7_75t_R     2     0.175
+AND-OR          AO21x1_ASAP7_75t_R     1     0.087
+OR-AND          OA21x2_ASAP7_75t_R     1     0.102
+XOR             XOR2x2_ASAP7_75t_R     1     0.160
+tie low         TIELOx1_ASAP7_75t_R    1     0.044
+module                                 15    2.00
+=============== ====================== ===== ==============
+
+Every cell is RVT, so that a fix can still swap one to LVT or SLVT on the
+same footprint. All inputs are tied low through the module's own tie cell and
+all outputs are open. The flops' scan inputs and enables are tied as well, so
+no spare is on a scan chain and the chains keep their 367 and 368 flops.
+
+The lattice divides the core into 10 x 5 tiles of 20.16 x 20.20 um and puts a
+module at the centre of each. Where the logic is dense a fix is more likely,
+so a tile that holds 100 or more registers of the conflict matrix, the merge
+stage or the write buffer tags gets two modules, at a quarter and three
+quarters of its width. On the 1.2 placement that splits 15 tiles, over the
+address stage's conflict columns in the north-west, the conflict matrix and
+merge in the centre and the tags in the east, which gives 65 modules, 975
+cells and 129.8 um2, 0.64% of the core. With them the starting utilization is
+52.6%, inside the frozen outline's 52 +/- 1%.
+
+Each module stands at the free place nearest its point, measured along x plus
+y, where two adjacent rows are free over its 4.27 um footprint. Rows already
+stop at the macros' 1.08 um halos, and taps and placement blockages are kept
+clear. A module also keeps out of the strip in front of each macro's pin edge
+(10 um deep, or up to the facing macro), which the wires into the macro pins
+and their hold buffers need, and out of the port band, which must stay at 65%
+or less. The tiles over the macro row therefore get their modules in the row
+just below it, and those of the port band just north of the band. Every
+standard cell then lies within 22 um of a module's centre along x plus y
+(half a tile each way, and up to 2 um where a tap or a keep-out moved the
+module). The macros' hold buffers and clock gates between the macros lie
+within 31 um (18.4 um from the top row down to the modules, up to half a
+tile across and 2 um for the move), and the cells of the port band within
+29 um (17.4 um up, half a tile across and 1.5 um for the move).
+
+The spare stage runs after the scan chains are stitched and before placement
+with repair. It finds the tiles, rows, taps, blockages and pin strips by
+query, fixes the modules in place and sets ``dont_touch`` on every spare but
+the flops, so that later placement and repair work round them.
+
+The spare flops' clock pins are joined to the core clock behind the test clock
+mux, so the tree builder hangs them on leaves of the register tree. A tied
+clock would leave 130 unclocked registers, endpoints that the constraint
+checks would have to except, and a fix that uses a flop needs a clock
+anyway. With the leaf already in place, the fix only rewires ``D`` and
+``QN``. The cost is the flops' clock pin power, which the power figures
+include: the spare cells draw 0.13 mW at TT on the densest workload. Their
+data is tied low, so they never toggle. The spare clock gate's clock is
+tied: a fix that uses it joins it to a leaf.
+
+After the global-route repair, and before detailed routing, every row gap
+takes decap, the largest cell that fits first (``DECAPx10`` down to
+``DECAPx1``), and fillers for the rest, so that the router works round them.
+Nothing is placed after that, so the decap takes no room that the tree, hold
+repair or the spares need. The kit's Liberty has no entry for the decap
+cells, so their capacitance and leakage come from the kit's transistor
+netlists in the circuit simulator (``flow/scripts/decap_spice.py``), at the
+typical and slow corners. In release 1.2 the rows hold 40,712 decap cells,
+6,168 um2 or 30% of the core, with 93 pF at TT (81 pF at SS). Their only DC
+current is gate tunnelling, 0.30 uW at TT and 0.35 uW at SS in all, which
+sign-off's power figure does not see and which is under a thousandth of a
+percent of it.
 
 Power grid and IR drop
 ----------------------
