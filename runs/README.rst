@@ -19,6 +19,15 @@ clean checkout, 0e439ad   SIGNOFF PASS  +46.7 0       +7.5  48       0   12,608
 2:1 die, bump array       GDS, sign-off +44.8 0       +8.1  318      0   12,595
 release 1.0, d5e47ff      SIGNOFF PASS  +44.8 0       +8.1  318      0   12,595
 grid for worst alignment  GDS, sign-off +44.7 0       +9.8  358      0   12,650
+spares, first trial       global route  +19.8 0       +10.5 507      n/a n/a
+spares fixed, pin strips  GDS           +51.0 0       +8.4  423      0   12,756
+keep-outs widened         global route  +38.9 0       +10.7 439      n/a n/a
+westmost macro corner     GDS           +66.2 0       +8.6  210      0   12,735
+slew repair               GDS           +61.6 0       +8.6  210      0   12,855
+port band at 85%          GDS           +33.8 0       +8.9  580      0   12,887
+release 1.2 layout        GDS           +39.1 0       +10.0 423      0   12,905
+record run, 1.2 layout    GDS, sign-off +56.5 0       +8.1  423      0   12,905
+release 1.2, 8bbaf91      SIGNOFF PASS  +56.5 0       +8.1  423      0   12,905
 ========================= ============= ===== ======= ===== ======== === ======
 
 Synthesis slacks count wires by fan-out alone. Synthesis area is by Liberty,
@@ -49,13 +58,20 @@ Records:
 * ``bench_clock_activity.rst``: the bench's checks of ``wr_so`` and of the
   macro clocks, with the mutant run.
 * ``liberty_check.rst``: the Liberty views against the flat block.
-* ``release_1_0.rst``: the release run.
+* ``release_1_0.rst``: the release run of 1.0.
+* ``release_1_1.rst``: the release run of 1.1.
 * ``bump_alignment.rst``: the drop at every alignment of the bump array,
   the grid for the worst one and sign-off's drop there.
+* ``spares_decap.rst``: spare modules and decap, the westmost macro's
+  corner, the slew repair for the Liberty view, the port band, and the
+  checks' faults.
+* ``drc_markers.rst``: the DRC deck's stock-rule markers of 1.0, 1.1 and
+  1.2, rule by rule.
+* ``release_1_2.rst``: the release run of 1.2.
 
-``signoff.csv`` holds the main figures of the record run of the layout
-with the grid for the worst alignment, as ``signoff run --record`` wrote
-them; the record check holds later runs to within 2% of them.
-``ir_alignment.tsv`` and ``ir_alignment_map.txt`` hold the drop sweep of the
-current layout and ``ir_alignment_1_0.tsv`` that of release 1.0's, as
-``make ir-sweep`` wrote them.
+``signoff.csv`` holds the main figures of the record run of the release
+1.2 layout, as ``signoff run --record`` wrote them; the record check holds
+later runs to within 2% of them. ``ir_alignment.tsv`` and
+``ir_alignment_map.txt`` hold the drop sweep of the current layout and
+``ir_alignment_1_0.tsv`` that of release 1.0's, as ``make ir-sweep`` wrote
+them.

@@ -243,11 +243,13 @@ figure to compare with.
 CI
 --
 
-The CI dry run (``.ci/run`` with an empty HOME on a fresh clone of this work before the
-slew repair)
-took 11 min 47 s, against 25.6 min at 1.1, with every check it ran before.
+The CI dry run (``.ci/run`` with an empty HOME on a fresh clone of this
+work before the slew repair) took 11 min 47 s, against 25.6 min at 1.1, with every check it ran before.
 The early run no longer waits for equivalence and, with ten jobs, took
 623 s against 1,286 s. The development build's flow ran beside it for its
 first twelve minutes. A second dry run, with the slew repair and
 the port band keep-out, passed in 16 min 25 s while the record run's five
 constraint audits shared the machine (early run 830 s, mutants 499 s).
+The dry run of the committed release, 8bbaf91, with an empty HOME and no
+other environment, passed in 8 min 54 s beside the release run's sign-off
+(mutants 360 s, constraint audits 436 s).
