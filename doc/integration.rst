@@ -453,8 +453,9 @@ are. A fix uses a spare like this:
   register is then not on a scan chain);
 - for the clock gate, join ``CLK`` to the nearest leaf of the core tree and
   take ``GCLK`` to the flops that it gates;
-- swap a spare to the LVT or SLVT cell of the same footprint where the new
-  path needs the speed.
+- where the new path needs speed, take a nearer module or put a spare
+  buffer on the long wire. Swapping a spare to LVT or SLVT changes the
+  implant layers and so is not a metal-only change.
 
 The fix's own sign-off configuration holds the base layers with a
 ``[frozen]`` table that keeps ``base_layers`` (the same cells in the same

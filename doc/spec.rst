@@ -488,10 +488,13 @@ tie low         TIELOx1_ASAP7_75t_R    1     0.044
 module                                 15    2.00
 =============== ====================== ===== ==============
 
-Every cell is RVT, so that a fix can still swap one to LVT or SLVT on the
-same footprint. All inputs are tied low through the module's own tie cell and
-all outputs are open. The flops' scan inputs and enables are tied as well, so
-no spare is on a scan chain and the chains keep their 367 and 368 flops.
+Every cell is RVT, the flavour of most of the logic, for its low leakage. A
+fix in metal alone cannot change a spare's threshold flavour, since that is
+drawn in the implant layers, so a path that needs speed takes a nearer
+module or a spare buffer on its long wire. All inputs are tied low through
+the module's own tie cell and all outputs are open. The flops' scan inputs
+and enables are tied as well, so no spare is on a scan chain and the chains
+keep their 367 and 368 flops.
 
 The lattice divides the core into 10 x 5 tiles of 20.16 x 20.20 um and puts a
 module at the centre of each. Where the logic is dense a fix is more likely,
