@@ -5,7 +5,9 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL    ?= 420
 EQUIV_INPUTS  := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/7_place.odb
 
-export EQUIV_BUILD EQUIV_THREADS EQUIV_WALL
+DESIGN_JSON   ?= design.json
+
+export EQUIV_BUILD EQUIV_THREADS EQUIV_WALL DESIGN_JSON
 
 .PHONY: equiv equiv-final equiv-fault
 

@@ -9,10 +9,11 @@ platform=${PLATFORM_DIR:?PLATFORM_DIR is not set}
 threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_WALL:-420}
 
+design_json=${DESIGN_JSON:-design.json}
 design() {
-  python3 -c "import json; print(' '.join(json.load(open('design.json'))['$1']))"
+  python3 -c "import json; print(' '.join(json.load(open('$design_json'))['$1']))"
 }
-top=$(python3 -c "import json; print(json.load(open('design.json'))['top'])")
+top=$(python3 -c "import json; print(json.load(open('$design_json'))['top'])")
 read -r -a rtl <<< "$(design files)"
 read -r -a macros <<< "$(design macros)"
 
