@@ -1,9 +1,10 @@
 # Spare cells in the base layers
 # One module holds what a small metal-only fix of this design needs: a gated register bit (a
 # flop and an AND-OR or a clock gate), a changed compare term (an XOR and a NAND or NOR), or a
-# port value held one more cycle (a flop and an AND-OR). All are RVT, so an ECO can still swap a
-# cell to LVT or SLVT on the same footprint. Inputs are tied low through the module's own tie
-# cell, outputs are left open.
+# port value held one more cycle (a flop and an AND-OR). All are RVT. A swap to LVT or SLVT
+# changes the implant layers, so it is no metal-only step, and a fix that needs speed takes a
+# nearer module or a spare buffer. Inputs are tied low through the module's own tie cell, outputs
+# are left open.
 set spare_cells {
   flop       SDFHx1_ASAP7_75t_R  2
   clock_gate ICGx1_ASAP7_75t_R   1
