@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/pin_order.tcl
 source $::env(FLOW_DIR)/spares.tcl
 
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "7_place"}]
+# A metal-only revision keeps the base layers of an earlier build, whose records it reads.
+set base [expr {[info exists ::env(CHECK_BASE)] ? $::env(CHECK_BASE) : $build}]
 set routed [expr {$stage eq "final/ssu"}]
 read_db $build/$stage.odb
 
@@ -48,7 +50,7 @@ result [expr {abs($die_height / 0.27 - round($die_height / 0.27)) < 1e-6}] \
   [format "die height %.3f um is a whole number of rows" $die_height]
 result [expr {$core_llx > 0 && $core_lly > 0 && $core_urx < $die_width && $core_ury < $die_height}] \
   [format "core %.3f x %.3f um inside the die" $core_width $core_height]
-set outline [open $build/2_floorplan_outline.tsv]
+set outline [open $base/2_floorplan_outline.tsv]
 gets $outline
 lassign [split [gets $outline] \t] synthesized_area
 close $outline
@@ -212,10 +214,12 @@ result [expr {$intruders == 0}] "$intruders cells within $halo um of a macro"
 
 # Spare modules
 # Each module holds the mix of flow/spares.tcl and its own tie cell, one module for each lattice
-# point that the spare stage placed. Every input but a flop's clock is on the module's tie net,
-# every output but the tie's is open, the flops' clocks hang on the core tree, and no spare
-# joins a scan chain, stands in a halo or blockage, or lies farther than the reach from a cell.
-set lattice [open $build/reports/6_spares_lattice.tsv]
+# point that the spare stage placed. A free spare has every input but a flop's clock on the
+# module's tie net and its output open. A spare that a metal-only change has taken drives a net,
+# and then no input may be open or every input tied. The flops' clocks hang on the core tree, and
+# no spare joins a scan chain, stands in a halo or blockage, or lies farther than the reach from a
+# cell.
+set lattice [open $base/reports/6_spares_lattice.tsv]
 gets $lattice
 set lattice_points 0
 while {[gets $lattice line] >= 0} {
@@ -229,7 +233,9 @@ foreach {role master_name count} $spare_cells {
 set spare_masters [dict create]
 set module_cells [dict create]
 set untied 0
-set driven 0
+set used 0
+set used_open 0
+set used_tied 0
 set chained_spares 0
 set halo_spares 0
 set unclocked 0
@@ -241,6 +247,17 @@ foreach inst [$block getInsts] {
   dict incr spare_masters $master_name
   dict lappend module_cells $module $inst
   set tie_net [$block findNet ${module}_tie_low]
+  set in_use 0
+  if {$master_name ne $spare_tie} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set in_use 1
+      }
+    }
+  }
+  incr used $in_use
+  set inputs 0
+  set tied_inputs 0
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
@@ -252,6 +269,13 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [clock_root $net] ne "cell:u_clock_mux.u_merge"} {
           incr unclocked
         }
+      } elseif {$in_use} {
+        incr inputs
+        if {$net eq "NULL"} {
+          incr used_open
+        } elseif {$tie_net ne "NULL" && $net eq $tie_net} {
+          incr tied_inputs
+        }
       } elseif {$net eq "NULL" || $tie_net eq "NULL" || $net ne $tie_net} {
         incr untied
       }
@@ -259,12 +283,13 @@ foreach inst [$block getInsts] {
       if {$net eq "NULL" || $tie_net eq "NULL" || $net ne $tie_net} {
         incr untied
       }
-    } elseif {$net ne "NULL"} {
-      incr driven
     }
     if {[regexp $scan_flop $master_name] && $pin in {SI QN} && $net ne "NULL" && ($tie_net eq "NULL" || $net ne $tie_net)} {
       incr chained_spares
     }
+  }
+  if {$in_use && $inputs > 0 && $tied_inputs == $inputs} {
+    incr used_tied
   }
   set box [$inst getBBox]
   foreach entry $macros {
@@ -299,7 +324,8 @@ dict for {master_name count} $spare_masters {
 }
 result [expr {$modules == $lattice_points && $mix_wrong == 0 && $extra_masters == 0}] \
   "$spare_count spare cells in $modules modules for $lattice_points lattice points, $mix_wrong cells off the module's count, $extra_masters foreign"
-result [expr {$modules > 0 && $untied == 0 && $driven == 0}] "$untied spare inputs off the module's tie cell, $driven spare outputs connected"
+result [expr {$modules > 0 && $untied == 0}] "$untied inputs of free spares off the module's tie cell"
+result [expr {$used_open == 0 && $used_tied == 0}] "$used spares in use, $used_open of their inputs open, $used_tied with every input tied"
 result [expr {$modules > 0 && $unclocked == 0}] "$unclocked spare flops without the core clock"
 result [expr {$modules > 0 && $chained_spares == 0}] "$chained_spares spare flops on a scan chain"
 foreach inst [$block getInsts] {
