@@ -8,7 +8,9 @@ reported only faults that they could show. Rows R1 to R15 come from that
 review and rows S1 to S6 from a second reading of the corrected plan. Rows C1
 to C5 come from a reading of the first signed-off layout as a hand-off to the
 chip, after RTL freeze, and row C6 from a reading of release 1.0's drop
-figure against the chip's freedom to place the block on the bump array. Each
+figure against the chip's freedom to place the block on the bump array. Rows
+E1 to E5 come from a review of the release 1.3 change (the idle drain from
+16 cycles) by a reviewer who saw only the specification and the patch. Each
 change they caused names its row. Every fix is
 carried in the design specification, and no requirement was relaxed.
 
@@ -159,8 +161,8 @@ carried in the design specification, and no requirement was relaxed.
        threshold 8 with one store held, a younger load replays for ever.
      - serious
      - The drain is also forced while C1 waits for credits, after a probe
-       hit until that entry is sent, and after 64 cycles without a buffer
-       write.
+       hit until that entry is sent, and after 16 cycles without a buffer
+       write (64 before release 1.3).
      - ``test=ordering``
    * - S3
      - C1 counts a synonym as two lines, and the merge uses one. Each
@@ -259,6 +261,54 @@ carried in the design specification, and no requirement was relaxed.
        on the even sites, drops 2.29% on VSS.
      - ``make ir-sweep`` (``runs/ir_alignment.tsv``), sign-off ``ir`` at the
        worst alignment; the floorplan check holds the sources to it
+
+   * - E1
+     - Threshold 2, empty buffer, writes at edges w-1 and w. The interface
+       said lines go while the buffer holds at least the threshold, so B
+       would be picked at w+2 while A is still offered. The RTL counts only
+       entries not yet picked, so B waits for the idle pick at w+17.
+     - moderate
+     - The interface now defines waiting entries and states that picked
+       entries no longer count, with this case as its example. The RTL is
+       unchanged (it was so in 1.2).
+     - not yet tested at threshold 2 (open); ``test=ring`` and
+       ``test=resets`` check the threshold with one-line stores
+   * - E2
+     - Threshold 0 or 1 and one write at edge w. The interface said the
+       idle pick comes at w+17 whatever the threshold, but the threshold
+       picks at w+1 and the line is offered from w+4.
+     - minor
+     - The interface says that at threshold 0 or 1 the threshold picks at
+       the edge after the write and the idle drain finds nothing.
+     - not yet tested at threshold 0 or 1 (open)
+   * - E3
+     - Threshold 32, five writes at w-4 to w. The interface said the line
+       written at w is picked at w+17; the RTL picks the oldest there and
+       the others one an edge, the last at w+21.
+     - minor
+     - The interface and the specification say the oldest waiting entry is
+       picked at w+17 and the rest follow.
+     - ``test=ordering`` (idle drain part, four-line micro-op: lines taken
+       at n+30 to n+33)
+   * - E4
+     - The flush finds the buffer empty in cycle c and a line is written in
+       cycle c. The specification said a write during the flush leaves with
+       the rest; the RTL ends the flush at edge c and the line waits for a
+       new count of 16, since the empty test does not see the entry being
+       written.
+     - minor
+     - The specification and the interface state the exception. The RTL is
+       unchanged (it was so in 1.2), and the wait stays bounded by the
+       count.
+     - not yet tested (open)
+   * - E5
+     - ``MATRIX_SLOTS`` at 8, a one-line micro-op with slots 0 and 15: its
+       line may be written a cycle later than n+7, so the stated n+27 would
+       not hold.
+     - minor
+     - The interface gives n+7 and n+27 for ``MATRIX_SLOTS`` at 16, the built
+       value.
+     - ``test=ordering`` at 16 slots; 8 slots is not built
 
 The covered-by column names where each case is tested. Whether each test
 passes is recorded in the runs and the README, not here. Pipeline and protocol

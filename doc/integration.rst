@@ -11,8 +11,23 @@ connect, time and power the block. Test access is described in the test
 integration notes, and the ports themselves in the interface specification.
 
 Unless a figure names another source, it is read from the final database of
-release 1.2 (``build/ssu/final``, with the parasitics extracted by the final
-stage).
+release 1.3 (``build/ssu_eco/final``, with the parasitics extracted by the
+final stage). Release 1.3 is a metal-only change on release 1.2, so cells,
+pins, grid and fill are those of 1.2 (``build/ssu/final``).
+
+Revisions and views
+-------------------
+
+The views under ``handoff/`` belong to release 1.3, the released revision:
+the LEF, Liberty at SS, TT and FF, an SDC for each mode and the spare list.
+The LEF and the SDCs are the same as 1.2's, and the Liberty tables differ
+from 1.2's by 0.01 ps at most. ``make handoff`` builds release 1.2 from
+``rtl/`` under ``build/ssu/final`` (DEF, GDS, netlist, SPEF and the views),
+and ``make eco-handoff`` builds release 1.3 on that database under
+``build/ssu_eco/final``, with ``build/ssu_eco/handoff`` for the copies that
+``make handoff-views`` commits. The RTL of 1.3 is ``rtl/`` with the patches
+of ``eco/`` applied, which ``make eco-source`` writes to
+``build/ssu_eco/src``.
 
 Outline
 -------
@@ -459,8 +474,52 @@ are. A fix uses a spare like this:
 
 The fix's own sign-off configuration holds the base layers with a
 ``[frozen]`` table that keeps ``base_layers`` (the same cells in the same
-places, fill too), ``pins``, ``pin_order`` and ``outline``, with the 1.2
-routed database as its start, and re-runs every check of this block.
+places, fill too), ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and
+``ports``, with the 1.2 routed database as its start, and re-runs every
+check of this block (``signoff/ssu_eco.toml`` for release 1.3).
+
+The first change: release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 starts the idle drain after 16 cycles without a buffer write
+instead of 64 (interface specification, section L1 store port). The drain
+read bit 6 of its idle counter in two places, the pick decision and the
+flush register's next state, and now reads bits 4 to 6 ORed. The counter
+flops have only an inverted output, so both readers take the term low-true,
+as the patched RTL's synthesis also shows (an AND3 of the three inverted
+bits). The change stage ``flow/scripts/eco.tcl`` builds it from three spare
+gates of one module:
+
+========================== ======================= ===================================
+spare                      inputs                  output net
+========================== ======================= ===================================
+``spare_50_nand_0``        bits 4 and 5, inverted  ``eco_idle_cycles_4_or_5``
+``spare_50_inverter_0``    bit 6, inverted         ``eco_idle_cycles_6``
+``spare_50_nor_0``         the two nets above      ``eco_idle_long_n``
+========================== ======================= ===================================
+
+The stage finds the counter's registers and the readers of bit 6 by query,
+and keeps the readers whose fan-out reaches only the counter (its own next
+state) or a scan input. The two others move to ``eco_idle_long_n``. Module
+``spare_50`` was the nearest with a free NAND2, inverter and NOR2, 11.3 um
+from the centre of the registers and readers. Seven nets were rerouted: the
+three counter nets, which gained the spare inputs, the module's tie net,
+which lost them, and the three new nets. The router touched no other net.
+The new wires use M1 to M6 and add 35 um to 706,724 um of signal wire. The
+path through the new gates has 175 ps of setup slack at SS, against 235 ps
+through the old term.
+
+What the next change should take from this one:
+
+* ``spare_50`` still has a NAND2, an inverter, a NOR2 and the rest of its
+  mix free, and ``handoff/ssu_spares.tsv`` marks each spare's state and the
+  net that a used one drives.
+* A spare and its tie net are dont_touch, so the stage lifts the flag while
+  it moves a pin and sets it again after.
+* A counter flop's output is inverted, so a term is cheapest built low-true
+  from the inverted outputs, as here.
+* Routing only the changed nets took seconds on this block, and the whole
+  revision with extraction, GDS and views about two minutes.
 
 Known limits
 ------------

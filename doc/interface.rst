@@ -158,15 +158,36 @@ when entries of other lines were allocated after it, so a newer store can
 reach the L1 ahead of older stores to other lines. Stores to one byte always
 reach the L1 in age order.
 
-When lines are sent. Lines are sent while the buffer holds at least
-``drain_threshold`` entries. They are also sent regardless of the threshold:
+When lines are sent. An entry waits from the cycle after its line is written
+until the drain picks it, and a picked entry is always sent. The drain picks
+the oldest waiting entry at an edge where at least ``drain_threshold``
+entries wait. Picked entries that the L1 has not yet taken (up to three, in
+the read stage, the line buffer and the ``l1_`` registers) no longer count,
+so at threshold 2 a lone second entry waits even while the first one is
+still offered. Entries are also picked regardless of the threshold:
 
 * while a micro-op waits for free entries;
 * once a probe has found an older store in the buffer, until that entry has
   been sent;
-* once 64 cycles have passed without a write into the buffer, until it is
-  empty;
+* once 16 cycles have passed without a write into the buffer, until it is
+  empty (the idle drain);
 * while any entry is old.
+
+Idle drain. When the last write into the buffer is at edge w and the
+threshold has not picked the waiting entries, the oldest of them is picked at
+edge w+17 and offered on the ``l1_`` pins from cycle w+20, and the others
+follow one an edge while the L1 takes them. At threshold 0 or 1 an entry is
+picked by the threshold at the edge after its write, so the idle drain finds
+nothing to do. With ``MATRIX_SLOTS`` at 16, the built value, a one-line
+micro-op accepted at edge n with nothing ahead of it is written at edge n+7,
+so on its own and at a threshold of 2 or more it is offered from cycle n+27.
+A write restarts the count of 16. Once the idle drain has started it goes on
+until the buffer is empty, also for lines written meanwhile. It ends in the
+first cycle in which no entry waits and no picked line is left, and a line
+written in exactly that cycle waits for a new count of 16. A core reset stops
+it and clears the count. While ``l1_ready`` is low the lines wait in the
+unit and the flush keeps running. Releases 1.2 and earlier wait 64 cycles (a
+pick at edge w+65, the line offered from cycle w+68).
 
 Load probe port
 ---------------
@@ -231,7 +252,7 @@ and sent to the core.
 ======== ==================== ====== ======= =======================================
 bits     field                access reset   meaning
 ======== ==================== ====== ======= =======================================
-5:0      ``drain_threshold``  R/W    16      entries held before lines are sent (0 to 32; above 32 reads as written and acts as 32)
+5:0      ``drain_threshold``  R/W    16      waiting entries needed for a pick (0 to 32; above 32 reads as written and acts as 32)
 6        ``ordering_mode``    R/W    1       1 ordered, 0 relaxed
 7        ``clear_errors``     W      0       1 clears both counters at this update; reads 0
 23:8     ``err_dropped``      R      0       micro-ops dropped as misaligned, saturating at 65535

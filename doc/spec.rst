@@ -169,12 +169,28 @@ is always sent. It also picks regardless of the threshold:
 
 * while a micro-op waits at C1 for credits (``credit_wait``);
 * after a probe finds an older store in an entry, until that entry is sent;
-* after 64 cycles without a write into the buffer, until the buffer is empty;
+* once 16 cycles have passed without a write into the buffer, until the
+  buffer is empty (the idle drain);
 * while any entry is old.
 
 These keep every wait finite. With threshold 20, 18 entries and a 16-line
 micro-op waiting, nothing would otherwise move again, and with threshold 8
 and one store held, a younger load to its bytes would replay for ever.
+
+The idle drain counts the cycles since the last write into the buffer. The
+count is cleared at every write and by a core reset, and stops at 64. The
+drain is forced while it stands at 16 or more, and from then on a flush
+register keeps it forced until no entry is left unpicked and the read stage,
+the line buffer and the ``l1_`` registers are empty. A write that arrives
+while the flush runs restarts the count but does not stop the flush, so the
+new line leaves with the rest. The one exception is a line written in the
+cycle in which the flush finds the buffer empty, since the empty test does
+not see the entry being written: the flush ends, and the new line waits for
+a new count of 16. With the last write at edge w and entries still waiting,
+the drain picks the oldest at edge w+17, and its line is in the ``l1_``
+registers from cycle w+20. Release 1.3 made this change as a metal-only fix.
+Releases 1.2 and earlier start the idle drain after 64 cycles, with the pick
+at edge w+65.
 
 Ages and probes
 ---------------
@@ -410,6 +426,22 @@ review or a failing test, and the outline stays as it is unless the change no
 longer fits it. The one change since freeze is the falling-edge ``wr_so``
 register (design review row C2), which gives a netlist of 66,477 cells and
 11,872 registers, against 66,496 and 11,871 at freeze.
+
+After release 1.2 the base layers are taped out, and a change is made in
+metal from the spares already placed. ``rtl/``, ``tb/`` and the flow's
+stage scripts stay as released in 1.2, so that make still rebuilds the 1.2
+database. The RTL and test change is a patch in ``eco/``, which make applies
+to a copy under ``build/ssu_eco/src``. The change itself is a stage script
+on the routed 1.2 database (``flow/scripts/eco.tcl``), and it has its own
+sign-off configuration (``signoff/ssu_eco.toml``) with the same limits, a
+``[frozen]`` table that keeps the base layers, the clock tree, the pins and
+the outline, and its own goals: no cell added, removed, resized or moved,
+and no more rerouted nets than the change needs. Release 1.3, the idle
+drain from 16 cycles (`Drain`_), is the first such change. Its patch is one
+combinational term in ``ssu_drain`` with no register, so no spare flop is
+used and the chains keep their 367 and 368 flops. The integration notes,
+section Metal-only changes, give the spares that it took and the nets that
+it rewired.
 
 The 2935 functional pins lie on the south edge, the interfaces running west
 to east as sequencer, DTLB, L1 and probes. Inside an interface the pins are

@@ -28,6 +28,7 @@ port band at 85%          GDS           +33.8 0       +8.9  580      0   12,887
 release 1.2 layout        GDS           +39.1 0       +10.0 423      0   12,905
 record run, 1.2 layout    GDS, sign-off +56.5 0       +8.1  423      0   12,905
 release 1.2, 8bbaf91      SIGNOFF PASS  +56.5 0       +8.1  423      0   12,905
+1.3 change on 1.2 layout  GDS, sign-off +56.5 0       +9.4  407      0   12,905
 ========================= ============= ===== ======= ===== ======== === ======
 
 Synthesis slacks count wires by fan-out alone. Synthesis area is by Liberty,
@@ -68,6 +69,8 @@ Records:
 * ``drc_markers.rst``: the DRC deck's stock-rule markers of 1.0, 1.1 and
   1.2, rule by rule.
 * ``release_1_2.rst``: the release run of 1.2.
+* ``eco_1_3.rst``: the release 1.3 change in metal on the 1.2 layout, its
+  stage, the spares it took and its partial sign-off.
 
 ``signoff.csv`` holds the main figures of the record run of the release
 1.2 layout, as ``signoff run --record`` wrote them; the record check holds
