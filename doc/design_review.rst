@@ -271,8 +271,8 @@ carried in the design specification, and no requirement was relaxed.
      - The interface now defines waiting entries and states that picked
        entries no longer count, with this case as its example. The RTL is
        unchanged (it was so in 1.2).
-     - not yet tested at threshold 2 (open); ``test=ring`` and
-       ``test=resets`` check the threshold with one-line stores
+     - ``test=ordering`` and ``test=idle_drain`` (threshold 2, lines
+       offered from w+4 and w+20, nothing else up to w+28)
    * - E2
      - Threshold 0 or 1 and one write at edge w. The interface said the
        idle pick comes at w+17 whatever the threshold, but the threshold
@@ -280,7 +280,8 @@ carried in the design specification, and no requirement was relaxed.
      - minor
      - The interface says that at threshold 0 or 1 the threshold picks at
        the edge after the write and the idle drain finds nothing.
-     - not yet tested at threshold 0 or 1 (open)
+     - ``test=ordering`` and ``test=idle_drain`` (thresholds 0 and 1, line
+       offered from w+4, nothing else up to w+28)
    * - E3
      - Threshold 32, five writes at w-4 to w. The interface said the line
        written at w is picked at w+17; the RTL picks the oldest there and
@@ -300,7 +301,8 @@ carried in the design specification, and no requirement was relaxed.
      - The specification and the interface state the exception. The RTL is
        unchanged (it was so in 1.2), and the wait stays bounded by the
        count.
-     - not yet tested (open)
+     - ``test=ordering`` and ``test=idle_drain`` (the flush ends in cycle
+       w+21, the line written at that edge is offered from w+41)
    * - E5
      - ``MATRIX_SLOTS`` at 8, a one-line micro-op with slots 0 and 15: its
        line may be written a cycle later than n+7, so the stated n+27 would

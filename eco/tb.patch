@@ -1,5 +1,5 @@
 diff --git a/tb/ssu_tb.sv b/tb/ssu_tb.sv
-index 4c44163..5168a7d 100644
+index 4c44163..db145da 100644
 --- a/tb/ssu_tb.sv
 +++ b/tb/ssu_tb.sv
 @@ -125,6 +125,12 @@ module ssu_tb;
@@ -23,17 +23,20 @@ index 4c44163..5168a7d 100644
    real restart_guard_ns = 0.0;
    int age_now = 1000;
  
-@@ -551,6 +558,9 @@ module ssu_tb;
+@@ -551,6 +558,12 @@ module ssu_tb;
    bit log_transfers = 0;
    bit [37:0] log_line [$];
    bit [63:0] log_mask [$];
 +  longint log_edge [$];
++  bit [37:0] offer_log_line [$];
++  longint offer_log_cycle [$];
++  bit offer_held = 0;
 +  bit watch_offers = 0;
 +  longint offer_first_edge = -1;
    int store_transfer_first [int];
  
    // Probe model
-@@ -595,7 +605,7 @@ module ssu_tb;
+@@ -595,7 +608,7 @@ module ssu_tb;
    int bist_windows = 0;
  
    // Offsets of single probes swept with the reset threshold, and ring values written
@@ -42,7 +45,7 @@ index 4c44163..5168a7d 100644
    bit [5:0] ring_thresholds [] = '{6'd37, 6'd0, 6'd5, 6'd32, 6'd63};
    int synonym_group_lines [] = '{4, 12, 5, 13, 6, 14, 7, 15};
  
-@@ -628,6 +638,7 @@ module ssu_tb;
+@@ -628,6 +641,7 @@ module ssu_tb;
        fail("control output unknown after reset");
      if (rst_n && seq_ready === 1'b1 && !core_live) begin
        core_live = 1;
@@ -50,15 +53,20 @@ index 4c44163..5168a7d 100644
        start_clock_window();
      end
  
-@@ -718,6 +729,7 @@ module ssu_tb;
+@@ -718,6 +732,12 @@ module ssu_tb;
      held_data = l1_data;
      held_mask = l1_mask;
      if (l1_valid === 1'b1) model.observe_line(l1_line, l1_data, l1_mask);
 +    if (l1_valid === 1'b1 && watch_offers && offer_first_edge < 0) offer_first_edge = at_edge;
++    if (l1_valid === 1'b1 && log_transfers && !offer_held) begin
++      offer_log_line.push_back(l1_line);
++      offer_log_cycle.push_back(at_edge);
++    end
++    offer_held = (l1_valid === 1'b1) && !l1_ready;
      if (l1_valid === 1'b1 && l1_ready) begin
        model.take_line(l1_line, l1_data, l1_mask);
        transfers++;
-@@ -727,6 +739,7 @@ module ssu_tb;
+@@ -727,6 +747,7 @@ module ssu_tb;
        if (log_transfers) begin
          log_line.push_back(l1_line);
          log_mask.push_back(l1_mask);
@@ -66,7 +74,7 @@ index 4c44163..5168a7d 100644
        end
      end
    endfunction
-@@ -1090,6 +1103,11 @@ module ssu_tb;
+@@ -1090,6 +1111,11 @@ module ssu_tb;
        repeat (count) @(posedge clk);
      endtask
  
@@ -78,7 +86,7 @@ index 4c44163..5168a7d 100644
      task wait_offers_done(int limit);
        for (int i = 0; i < limit; i++) begin
          if (seq_queue.size() == 0 && !offer_active) return;
-@@ -1253,29 +1271,30 @@ module ssu_tb;
+@@ -1253,29 +1279,30 @@ module ssu_tb;
        for (int i = 0; i < threshold - 4; i++)
          seq_queue.push_back(stim.small_op(stim.line_address(stim.region, 2 + i % 6, 50 + i / 6), 4 * stim.random_below(16), 2));
        wait_offers_done(200);
@@ -116,7 +124,7 @@ index 4c44163..5168a7d 100644
        end
      endtask
  
-@@ -1399,8 +1418,9 @@ module ssu_tb;
+@@ -1399,8 +1426,9 @@ module ssu_tb;
        for (int i = 0; i < entries; i++)
          seq_queue.push_back(stim.small_op(stim.line_address(stim.region, i % 8, 8 * (i / 8) + stim.random_below(8)), 4 * stim.random_below(16), 2));
        wait_offers_done(200);
@@ -128,7 +136,7 @@ index 4c44163..5168a7d 100644
        if (!expect_flow && transfers != count_before)
          fail($sformatf("%0d lines sent from %0d entries %s, below the threshold", transfers - count_before, entries, when));
        wait_drained(1500);
-@@ -1530,11 +1550,17 @@ module ssu_tb;
+@@ -1530,11 +1558,17 @@ module ssu_tb;
        wait_cycles(16);
        model.settle();
        start_edge = cycle + 1;
@@ -146,7 +154,7 @@ index 4c44163..5168a7d 100644
      endtask
  
      // A probe at the accepting edge of a micro-op 101 ahead of the newest
-@@ -2191,8 +2217,9 @@ module ssu_tb;
+@@ -2191,8 +2225,9 @@ module ssu_tb;
              fail($sformatf("line X sent with %0d younger stores accepted, before it was 64 ages behind", model.next_id - first_id - 1));
          end
        end
@@ -158,7 +166,7 @@ index 4c44163..5168a7d 100644
        wait_drained(1500);
        ring_wait(17);
        ring_read(value, capture_ns);
-@@ -2657,7 +2684,7 @@ module ssu_tb;
+@@ -2657,7 +2692,7 @@ module ssu_tb;
        for (int i = 0; i < 120; i++) schedule_probe(cycle + 2 + i, 0, line, 8'h01, serial + 1);
        taken_edge = -1;
        for (int i = 0; i < 120; i++) begin
@@ -167,7 +175,7 @@ index 4c44163..5168a7d 100644
          @(posedge clk);
          if (taken_edge < 0 && store_transfer_first.exists(first_id)) taken_edge = transfer_last_edge;
        end
-@@ -2673,25 +2700,30 @@ module ssu_tb;
+@@ -2673,25 +2708,30 @@ module ssu_tb;
        ready_mode = READY_LOW;
        for (int i = 0; i < 10; i++) seq_queue.push_back(stim.small_op(stim.line_address(stim.region, i % 8, 20 + i), 4 * stim.random_below(16), 2));
        wait_offers_done(100);
@@ -206,12 +214,12 @@ index 4c44163..5168a7d 100644
        ring_write(RESET_THRESHOLD, 1, 0);
        drain_and_check();
  
-@@ -2712,6 +2744,184 @@ module ssu_tb;
+@@ -2712,6 +2752,263 @@ module ssu_tb;
        ring_write(RESET_THRESHOLD, 1, 0);
      endtask
  
-+    // Idle drain at the pins. The threshold is 32 throughout, so a few
-+    // entries leave only by the idle drain.
++    // Idle drain at the pins. At threshold 32 a few entries leave only by
++    // the idle drain.
 +    task idle_arm();
 +      wait_drained(1500);
 +      wait_cycles(4);
@@ -226,6 +234,17 @@ index 4c44163..5168a7d 100644
 +      wait_offers_done(100);
 +      if (accept_last_edge != target)
 +        fail($sformatf("micro-op offered for edge %0d accepted at edge %0d", target, accept_last_edge));
++    endtask
++
++    // Two micro-ops back to back, accepted at edges `target` and target+1
++    task offer_pair_at(longint target, micro_op first_op, micro_op second_op);
++      if (cycle >= target - 1) fail($sformatf("bench too late to offer micro-ops for edges %0d and %0d", target, target + 1));
++      wait_until_edge(target - 1);
++      seq_queue.push_back(first_op);
++      seq_queue.push_back(second_op);
++      wait_offers_done(100);
++      if (accept_last_edge != target + 1)
++        fail($sformatf("micro-ops offered for edges %0d and %0d, the second accepted at edge %0d", target, target + 1, accept_last_edge));
 +    endtask
 +
 +    // The first line since idle_arm() is offered in cycle `expected`
@@ -253,6 +272,29 @@ index 4c44163..5168a7d 100644
 +          fail($sformatf("%s: line %0d taken at edge %0d, expected edge %0d", what, i, log_edge[first + i], edges[i]));
 +      end
 +    endfunction
++
++    // Lines offered since offer log entry `first` match `lines` in order, each
++    // new on the l1_ pins in its cycle of `cycles`, and no other line is
++    // offered up to cycle `quiet_until`
++    task expect_offers(int first, bit [37:0] lines [$], longint cycles [$], longint quiet_until, string what);
++      string seen;
++      wait_until_edge(quiet_until);
++      seen = "";
++      for (int i = first; i < offer_log_line.size(); i++)
++        seen = {seen, $sformatf(" 0x%010h in cycle %0d", offer_log_line[i], offer_log_cycle[i])};
++      if (offer_log_line.size() - first != lines.size())
++        fail($sformatf("%s: %0d lines offered by cycle %0d, expected %0d; offered:%s", what,
++                       offer_log_line.size() - first, cycle, lines.size(), seen));
++      foreach (lines[i]) begin
++        if (first + i >= offer_log_line.size()) break;
++        if (offer_log_line[first + i] !== lines[i])
++          fail($sformatf("%s: line %0d offered is 0x%010h, expected 0x%010h", what, i, offer_log_line[first + i], lines[i]));
++        else if (offer_log_cycle[first + i] != cycles[i])
++          fail($sformatf("%s: line %0d offered from cycle %0d, expected from cycle %0d", what, i,
++                         offer_log_cycle[first + i], cycles[i]));
++      end
++      wait_drained(200);
++    endtask
 +
 +    function bit [37:0] physical_line(bit [47:0] line_va);
 +      return model.map.physical(line_va) >> 6;
@@ -330,6 +372,21 @@ index 4c44163..5168a7d 100644
 +        fail($sformatf("second write at w+17: its line taken at edge %0d, not before its own idle offer at %0d",
 +                       log_edge[first + 1], written + 17 + 20));
 +
++      // The flush ends in cycle w+21, the first with no line waiting or
++      // picked once A has been taken at edge w+20. A second line written at
++      // that edge is missed by the empty test, so it waits for a new count
++      // of 16 and is offered from w+41.
++      idle_arm();
++      first = offer_log_line.size();
++      line_va = '{stim.line_address(stim.region, 0, 14), stim.line_address(stim.region, 1, 14)};
++      seq_queue.push_back(stim.small_op(line_va[0], 0, 2));
++      wait_offers_done(100);
++      written = accept_last_edge + 7;
++      offer_at(written + 21 - 7, stim.small_op(line_va[1], 0, 2));
++      expect_first_offer(written + 20, "second write as the flush ends");
++      expect_offers(first, '{physical_line(line_va[0]), physical_line(line_va[1])}, '{written + 20, written + 21 + 20},
++                    written + 21 + 28, "second write as the flush ends");
++
 +      // rst_n eight cycles into the count, and a store in the first cycle of
 +      // seq_ready: the old line is gone and the new one waits a full count
 +      idle_arm();
@@ -383,6 +440,36 @@ index 4c44163..5168a7d 100644
 +      foreach (lines[i]) edges.push_back(accepted + IDLE_OFFER_CYCLES + ((i < 2) ? 10 + i : 14 + i));
 +      expect_taken(first, lines, edges, "six stores with l1_ready low");
 +
++      // Threshold 2, A and B written at w-1 and w. Both wait in cycle w+1,
++      // so A is picked at that edge and offered from w+4. Picked entries no
++      // longer count, so B waits alone for the idle pick at w+17.
++      // A line picked at edge p is on the l1_ pins from cycle p+3.
++      ring_write(6'd2, 1, 0);
++      idle_arm();
++      first = offer_log_line.size();
++      line_va = '{stim.line_address(stim.region, 2, 14), stim.line_address(stim.region, 3, 14)};
++      accepted = cycle + 4;
++      offer_pair_at(accepted, stim.small_op(line_va[0], 0, 2), stim.small_op(line_va[1], 0, 2));
++      written = accepted + 1 + 7;
++      expect_first_offer(written + 4, "threshold 2, writes at w-1 and w");
++      expect_offers(first, '{physical_line(line_va[0]), physical_line(line_va[1])}, '{written + 4, written + 20},
++                    written + 28, "threshold 2, writes at w-1 and w");
++
++      // Threshold 0 and 1: the threshold picks the line at w+1, and the idle
++      // drain finds nothing left at w+17.
++      for (int threshold = 0; threshold < 2; threshold++) begin
++        ring_write(6'(threshold), 1, 0);
++        idle_arm();
++        first = offer_log_line.size();
++        line_va = '{stim.line_address(stim.region, 4 + threshold, 14)};
++        seq_queue.push_back(stim.small_op(line_va[0], 0, 2));
++        wait_offers_done(100);
++        written = accept_last_edge + 7;
++        expect_first_offer(written + 4, $sformatf("threshold %0d, one write", threshold));
++        expect_offers(first, '{physical_line(line_va[0])}, '{written + 4}, written + 28,
++                      $sformatf("threshold %0d, one write", threshold));
++      end
++
 +      log_transfers = 0;
 +      drain_and_check();
 +      ring_write(RESET_THRESHOLD, 1, 0);
@@ -391,7 +478,7 @@ index 4c44163..5168a7d 100644
      task test_random();
        model.map.synonyms = 1;
        for (int phase = 0; phase < 6; phase++) begin
-@@ -2787,7 +2997,12 @@ module ssu_tb;
+@@ -2787,7 +3084,12 @@ module ssu_tb;
        "malformed": run.test_malformed();
        "multiline": run.test_multiline();
        "reuse": run.test_reuse();

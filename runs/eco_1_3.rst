@@ -65,6 +65,43 @@ What failed on the way
   has wires; the overflow script takes the signal wires off in a session
   that saves nothing.
 
+Tests of the review rows
+------------------------
+
+The review's rows E1, E2 and E4 got checks in the patched bench's idle
+drain test, which opens the ordering run and runs alone as
+``+test=idle_drain``. With w the edge of the last write, each check wants
+every line new on the ``l1_`` pins in exactly its cycle and no other line
+up to a later cycle:
+
+===== ================================================ ==================
+row   case                                             lines offered from
+===== ================================================ ==================
+E1    threshold 2, writes at w-1 and w                 w+4 and w+20
+E2    threshold 0, then 1, one write at w              w+4
+E4    line written as the flush ends (cycle w+21)      w+20 and w+41
+===== ================================================ ==================
+
+Each was seen to fail on a wrong copy of ``ssu_drain`` in a scratch folder,
+with the bench of these checks in the simulator:
+
+========================================================= ==============
+change to the drain                                       checks failed
+========================================================= ==============
+the 1.2 term ``idle_cycles[6]``                           E1, E4
+threshold compare ``>`` in place of ``>=``                E1, E2 at 1
+picked entries count against the threshold                E1
+the flush's empty test sees the line being written        E1, E4
+threshold 0 turned off                                    E2 at 0
+the flush ends a cycle late                               E4
+========================================================= ==============
+
+The bench without them passed the second, third, fifth and sixth. The whole bench
+passes 17 of 17 items with the same figures (dense window 705 to 3,205 ns,
+one-line rate 100%, probe answer 4 cycles, wrapper 6,078 cycles). The new
+parts draw on the bench's random stream, so the ordering run's random part
+that follows now sends 393 micro-ops against 381.
+
 Results
 -------
 
@@ -114,5 +151,4 @@ Not run
 
 The full sign-off of the ECO configuration with its coverage, mutants and
 gate simulation, its record (``--record``), and the release run of ``make
-signoff`` were not run. Tests for design review rows E1, E2 and E4 are not
-written.
+signoff`` were not run.
