@@ -301,7 +301,12 @@ configuration until then. An update that was under way when ``ring_rst_n``
 fell may or may not be applied before the defaults. It is applied whole if at
 all, and the defaults always follow as one update. The error counters in the
 core are kept, but the node's copy of them is cleared, so a capture within 16
-``ring_clk`` cycles after ``ring_rst_n`` rises may read zero counts.
+``ring_clk`` cycles after ``ring_rst_n`` rises may read zero counts. The node
+takes a new copy only from a snapshot that the core has acknowledged, so
+after a ring reset the counts read zero until the core clock has run long
+enough to answer one. With ``clk`` stopped (while ``rst_n`` is held low, for
+example) every capture after a ring reset reads zero counts, never the counts
+from before the reset. The bound of 16 cycles holds while ``clk`` runs.
 
 ``wrstn``. The wrapper's registers return to their reset values, so the
 instruction becomes ``WS_BYPASS`` and the core clock is taken from ``clk``

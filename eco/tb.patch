@@ -1,5 +1,5 @@
 diff --git a/tb/ssu_tb.sv b/tb/ssu_tb.sv
-index 4c44163..db145da 100644
+index 4c44163..3a3bb50 100644
 --- a/tb/ssu_tb.sv
 +++ b/tb/ssu_tb.sv
 @@ -125,6 +125,12 @@ module ssu_tb;
@@ -154,7 +154,84 @@ index 4c44163..db145da 100644
      endtask
  
      // A probe at the accepting edge of a micro-op 101 ahead of the newest
-@@ -2191,8 +2225,9 @@ module ssu_tb;
+@@ -1975,6 +2009,65 @@ module ssu_tb;
+       check_config(7, $sformatf("after a core reset %0d cycles into an update", offset));
+     endtask
+ 
++    // The node copies the counters only from a snapshot that the core has
++    // acknowledged, so with clk stopped a ring reset leaves zero counts in
++    // every capture, never the counts from before the reset. A first ring
++    // reset with clk running restarts the node's handshakes, and clk then
++    // stops `offset` ring cycles later, so the offsets 0 to 7 stop the core
++    // at every point of a snapshot.
++    task ring_reset_with_clk_stopped(int offset);
++      ring_register_t value;
++      real capture_ns;
++      int drops;
++
++      // a few dropped micro-ops, seen in a capture
++      drops = 2 + stim.random_below(3);
++      for (int i = 0; i < drops; i++) seq_queue.push_back(stim.misalign(stim.build_op(1, 2, 1)));
++      wait_offers_done(100);
++      ring_wait(17);
++      ring_read(value, capture_ns);
++      if (value.err_dropped !== 16'(dropped_expected))
++        fail($sformatf("err_dropped reads %0d before the ring resets, the core counted %0d", value.err_dropped, dropped_expected));
++
++      // ring reset with clk running
++      @(posedge ring_clk);
++      #(ring_period_ns / 4.0);
++      set_ring_reset(1'b0);
++      ring_wait(2);
++      set_ring_reset(1'b1);
++
++      // clk stops and rst_n falls
++      ring_wait(offset + 1);
++      #(random_phase());
++      clk_run = 0;
++      #(3.0 * period_ns);
++      set_core_reset(1'b0);
++      disrupt(1);
++
++      // ring reset with clk stopped
++      ring_wait(2);
++      set_ring_reset(1'b0);
++      ring_wait(3);
++      set_ring_reset(1'b1);
++      ring_wait(20);
++      ring_read(value, capture_ns);
++      if (value !== ring_register_t'({16'd0, 16'd0, 1'b0, 1'b1, RESET_THRESHOLD}))
++        fail($sformatf("ring read 0x%010h after a ring reset with clk stopped %0d ring cycles after the first one, expected the reset value",
++                       value, offset));
++
++      // clk back, rst_n rises
++      clk_run = 1;
++      wait_cycles(4);
++      #(random_phase());
++      set_core_reset(1'b1);
++      wait_core_ready(restart_limit(), "rst_n rose after a ring reset with clk stopped");
++      model.check_order = 1;
++      ring_wait(17);
++      ring_read(value, capture_ns);
++      if (value.err_dropped !== 16'd0 || value.err_old !== 16'd0)
++        fail($sformatf("counters read %0d and %0d after rst_n with clk stopped, expected zero", value.err_dropped, value.err_old));
++    endtask
++
+     task test_resets();
+       bit serial_out;
+       bit [WBR_LENGTH-1:0] shifted;
+@@ -2001,6 +2094,10 @@ module ssu_tb;
+       ring_reset_check(1, 1);
+       drain_and_check();
+ 
++      // ring_rst_n while rst_n holds the core with clk stopped
++      for (int offset = 0; offset < 8; offset++) ring_reset_with_clk_stopped(offset);
++      drain_and_check();
++
+       // rst_n during an update with the next one waiting
+       probe_pct = 0;
+       for (int offset = 0; offset < 64; offset++) core_reset_in_update(offset);
+@@ -2191,8 +2288,9 @@ module ssu_tb;
              fail($sformatf("line X sent with %0d younger stores accepted, before it was 64 ages behind", model.next_id - first_id - 1));
          end
        end
@@ -166,7 +243,7 @@ index 4c44163..db145da 100644
        wait_drained(1500);
        ring_wait(17);
        ring_read(value, capture_ns);
-@@ -2657,7 +2692,7 @@ module ssu_tb;
+@@ -2657,7 +2755,7 @@ module ssu_tb;
        for (int i = 0; i < 120; i++) schedule_probe(cycle + 2 + i, 0, line, 8'h01, serial + 1);
        taken_edge = -1;
        for (int i = 0; i < 120; i++) begin
@@ -175,7 +252,7 @@ index 4c44163..db145da 100644
          @(posedge clk);
          if (taken_edge < 0 && store_transfer_first.exists(first_id)) taken_edge = transfer_last_edge;
        end
-@@ -2673,25 +2708,30 @@ module ssu_tb;
+@@ -2673,25 +2771,30 @@ module ssu_tb;
        ready_mode = READY_LOW;
        for (int i = 0; i < 10; i++) seq_queue.push_back(stim.small_op(stim.line_address(stim.region, i % 8, 20 + i), 4 * stim.random_below(16), 2));
        wait_offers_done(100);
@@ -214,7 +291,7 @@ index 4c44163..db145da 100644
        ring_write(RESET_THRESHOLD, 1, 0);
        drain_and_check();
  
-@@ -2712,6 +2752,263 @@ module ssu_tb;
+@@ -2712,6 +2815,263 @@ module ssu_tb;
        ring_write(RESET_THRESHOLD, 1, 0);
      endtask
  
@@ -478,7 +555,7 @@ index 4c44163..db145da 100644
      task test_random();
        model.map.synonyms = 1;
        for (int phase = 0; phase < 6; phase++) begin
-@@ -2787,7 +3084,12 @@ module ssu_tb;
+@@ -2787,7 +3147,12 @@ module ssu_tb;
        "malformed": run.test_malformed();
        "multiline": run.test_multiline();
        "reuse": run.test_reuse();
