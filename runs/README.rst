@@ -29,6 +29,9 @@ release 1.2 layout        GDS           +39.1 0       +10.0 423      0   12,905
 record run, 1.2 layout    GDS, sign-off +56.5 0       +8.1  423      0   12,905
 release 1.2, 8bbaf91      SIGNOFF PASS  +56.5 0       +8.1  423      0   12,905
 1.3 change on 1.2 layout  GDS, sign-off +56.5 0       +9.4  407      0   12,905
+record run, 1.3 layout    GDS, sign-off +56.5 0       +9.4  407      0   12,905
+release 1.3, e3ebad9      SIGNOFF FAIL  +56.5 0       +9.4  407      0   12,905
+release 1.3, de331a1      SIGNOFF PASS  +56.5 0       +9.4  407      0   12,905
 ========================= ============= ===== ======= ===== ======== === ======
 
 Synthesis slacks count wires by fan-out alone. Synthesis area is by Liberty,
@@ -37,8 +40,11 @@ LEF). Before routing, overflow is the global placer's; for a routed run it is
 the global router's count of tracks over the adjusted capacity, and DRC is
 the detailed router's count of violations. Routed slacks are extracted, and
 hold is the worst over all five modes at both corners. The slacks of the
-clean checkout, the 2:1 check run, the releases and the record run of the
-grid for the worst alignment are sign-off's own, the others the flow's.
+clean checkout, the 2:1 check run, the releases, the record runs and the
+1.3 change are sign-off's own, as are those of the grid for the worst
+alignment; the others are the flow's. For the 1.3 layout, overflow is that
+of a fresh global route of the routed design, since its own routing was
+incremental.
 
 Records:
 
@@ -70,10 +76,14 @@ Records:
   1.2, rule by rule.
 * ``release_1_2.rst``: the release run of 1.2.
 * ``eco_1_3.rst``: the release 1.3 change in metal on the 1.2 layout, its
-  stage, the spares it took and its partial sign-off.
+  stage, the spares it took, the tests of the review rows and its first
+  sign-off.
+* ``release_1_3.rst``: the record run and the release runs of 1.3, and the
+  comparison with 1.2.
 
-``signoff.csv`` holds the main figures of the record run of the release
-1.2 layout, as ``signoff run --record`` wrote them; the record check holds
+``signoff.csv`` holds the main figures of the record runs of the release
+1.2 layout (rows ``ssu``) and of the 1.3 change (rows ``ssu_eco``), as
+``signoff run --record`` wrote them; the record check holds
 later runs to within 2% of them. ``ir_alignment.tsv`` and
 ``ir_alignment_map.txt`` hold the drop sweep of the current layout and
 ``ir_alignment_1_0.tsv`` that of release 1.0's, as ``make ir-sweep`` wrote

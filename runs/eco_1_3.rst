@@ -102,6 +102,11 @@ one-line rate 100%, probe answer 4 cycles, wrapper 6,078 cycles). The new
 parts draw on the bench's random stream, so the ordering run's random part
 that follows now sends 393 micro-ops against 381.
 
+After the release runs, ``test=resets`` gained a check of a ring reset
+while ``rst_n`` holds the core with ``clk`` stopped, at eight points of a
+snapshot handshake: every capture must read zero counts. It catches a
+mutant that the first release run left alive (``runs/release_1_3.rst``).
+
 Results
 -------
 
@@ -146,9 +151,9 @@ all 32 chains (29 of 367 and 3 of 368), the floorplan check on the routed
 design (3 spares in use, none open or tied), SLVT 3,085 of 83,165 cells
 (3.7%), the Liberty views 30 of 30 at SS, TT and FF.
 
-Not run
--------
+Later runs
+----------
 
-The full sign-off of the ECO configuration with its coverage, mutants and
-gate simulation, its record (``--record``), and the release run of ``make
-signoff`` were not run.
+The whole sign-off of the configuration, coverage, mutants and the gate
+simulation of the patched bench included, passed in the record run and in
+the release run, with the same figures as above (``runs/release_1_3.rst``).
