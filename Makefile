@@ -14,7 +14,6 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/scan_shift.mk
 include model/model.mk
-include flow/eco.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -47,7 +46,7 @@ early: $(FLOW_BUILD)/7_place.def
 # Under make -j4 the function checks start at once, and the floorplan check, equivalence and the
 # early run start side by side as soon as the flow has placed the design. The early run is the
 # longest; .ci/run gives it ten jobs.
-ci: ci-function ci-layout reset-check eco-bench
+ci: ci-function ci-layout reset-check
 	@echo "CI: every step passed"
 
 ci-function:
@@ -60,15 +59,14 @@ check-vt: $(FLOW_BUILD)/final/ssu.def
 	$(call place_route,check_vt.tcl,check_vt)
 	@cat $(FLOW_BUILD)/check_vt.rpt
 
-# Hand-off views: DEF, GDS, LEF, netlist, SPEF, an SDC for each mode and Liberty at three corners,
-# of release 1.2 here and of release 1.3 by make eco-handoff (under build/ssu_eco)
+# Hand-off views: DEF, GDS, LEF, netlist, SPEF, an SDC for each mode and Liberty at three corners
 handoff: final gds views $(HANDOFF_BUILT)
 	@ls $(FLOW_BUILD)/final
 
-# The committed copies under handoff/ are those of the released revision, 1.3
-handoff-views: eco-handoff
+# The committed copies under handoff/, from the build
+handoff-views: $(HANDOFF_BUILT)
 	@mkdir -p handoff
-	cp $(ECO_HANDOFF) handoff/
+	cp $(HANDOFF_BUILT) handoff/
 	@ls -l handoff
 
 # Layout picture for the README: registers coloured by unit, other cells grey, macros black
@@ -76,24 +74,12 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 picture: $(FLOW_BUILD)/final/ssu.def $(FLOW_SCRIPTS)/picture.py
 	$(PYTHON_KLAYOUT) $(FLOW_SCRIPTS)/picture.py $< runs/layout.png
 
-# Whole sign-off: release 1.2 to GDS from its own scripts and the 1.3 change on its routed
-# database, the project's own checks on both, then the command on both side by side, sharing the
-# jobs (SIGNOFF_ARGS=--release for the release bars). A release compares with runs/signoff.csv,
-# which signoff run --record renews for one configuration in a run of its own.
+# Whole sign-off: every stage to GDS, the project's own checks, then the command
+# (SIGNOFF_ARGS=--release for the release bars; a release compares with runs/signoff.csv,
+# which signoff run --record renews in a run of its own)
 SIGNOFF_ARGS ?=
-BASE_JOBS    ?= $(shell echo $$(( ($(JOBS) + 1) / 2 )))
-ECO_JOBS     ?= $(shell echo $$(( $(JOBS) / 2 )))
-signoff: handoff check-floorplan check-floorplan-routed check-vt reset-check scan-shift check-liberty equiv-final eco-checks
-	@mkdir -p build/signoff
-	@echo "sign-off of ssu ($(BASE_JOBS) jobs) and ssu_eco ($(ECO_JOBS) jobs) side by side"
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(BASE_JOBS) $(SIGNOFF_ARGS) > build/signoff/ssu.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(ECO_JOBS) $(SIGNOFF_ARGS) > build/signoff/ssu_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	grep -E "^(PASS|FAIL|N/A|OPEN) " build/signoff/ssu.log build/signoff/ssu_eco.log | grep -v "^[^:]*:PASS" || true; \
-	tail -n 1 build/signoff/ssu.log build/signoff/ssu_eco.log; \
-	exit $$status
+signoff: handoff check-floorplan check-floorplan-routed check-vt reset-check scan-shift check-liberty equiv-final
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/*
