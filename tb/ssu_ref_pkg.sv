@@ -7,6 +7,12 @@ package ssu_ref_pkg;
   localparam int GRANULE_BYTES = 8;
   localparam int SYNONYM_BIT = 20;
 
+  // Matrix passes P of the built design. The bench cannot see the design's
+  // MATRIX_SLOTS, so this follows the built value by hand.
+  localparam int MATRIX_SLOTS = 16;
+  localparam int MATRIX_PASSES = (SLOTS + MATRIX_SLOTS - 1) / MATRIX_SLOTS;
+  localparam int CREDITS = 32;
+
   // Wrapper instruction register
   localparam int WIR_LENGTH = 3;
   localparam bit [2:0] WIR_CAPTURE_VALUE = 3'b001;

@@ -131,6 +131,11 @@ module ssu_tb;
   localparam int IDLE_OFFER_CYCLES = 27;
   localparam int QUIET_CYCLES = IDLE_OFFER_CYCLES - 3;
 
+  // One-line rate: a micro-op every P cycles, measured over streams long
+  // enough for the buffer to settle at the highest thresholds
+  localparam int ONELINE_STREAM = 120;
+  localparam int ONELINE_RATE_PCT = 100 / MATRIX_PASSES;
+
   localparam bit [47:0] REGION_A = 48'h0000_4000_0000;
   localparam bit [47:0] REGION_B = 48'h0000_7000_0000;
   localparam bit [47:0] REGION_C = 48'h0000_9000_0000;
@@ -531,6 +536,7 @@ module ssu_tb;
   longint accept_first_edge = -1;
   longint accept_last_edge = -1;
   int accept_last_serial = 0;
+  int oneline_lowest = -1;
   longint accept_wait_max = 0;
   int dropped_expected = 0;
   real drop_times [$];
@@ -1477,25 +1483,49 @@ module ssu_tb;
       drain_and_check();
     endtask
 
-    task test_oneline();
+    // One-line micro-ops back to back, each on a line that no other one of
+    // the stream touches, with one active word or sixteen on the line
+    task oneline_stream(int count, bit full, output int rate, output longint span);
       bit [47:0] line_va;
-      int rate;
-      line_va = stim.line_address(stim.region, 0, 0);
-      for (int i = 0; i < 600; i++) begin
-        if (i == 0 || stim.random_below(100) < 70) line_va = stim.line_address(stim.region, stim.random_below(stim.pages), stim.random_below(64));
-        seq_queue.push_back(stim.full_line_op(line_va));
+      int accepted_before;
+      wait_drained(1500);
+      for (int i = 0; i < count; i++) begin
+        line_va = stim.line_address(stim.region, i % stim.pages, i / stim.pages);
+        seq_queue.push_back(full ? stim.full_line_op(line_va) : stim.small_op(line_va, 4 * stim.random_below(16), 2));
       end
-      accept_count = 0;
+      accepted_before = accept_count;
       accept_first_edge = -1;
-      wait_offers_done(3000);
-      if (accept_last_edge <= accept_first_edge) begin
-        fail("one-line micro-ops were not accepted");
+      wait_offers_done(8 * count);
+      span = accept_last_edge - accept_first_edge;
+      if (accept_count - accepted_before != count || span <= 0) begin
+        fail($sformatf("%0d of %0d one-line micro-ops accepted", accept_count - accepted_before, count));
         rate = 0;
       end else begin
-        rate = 100 * (accept_count - 1) / int'(accept_last_edge - accept_first_edge);
+        rate = int'(100 * (count - 1) / span);
       end
-      $display("FIGURE oneline_rate_pct %0d", rate);
-      if (rate < 100) fail($sformatf("one-line micro-ops accepted at %0d%% of cycles, below 100%%", rate));
+    endtask
+
+    // Every threshold from 0 to 32 in both modes, since the rate is promised
+    // for any configuration and the buffer runs nearly full at the top ones
+    task test_oneline();
+      int rate;
+      longint span;
+      for (int ordered = 1; ordered >= 0; ordered--) begin
+        for (int threshold = 0; threshold <= 32; threshold++) begin
+          ring_write(6'(threshold), ordered[0], 0);
+          for (int full = 0; full < 2; full++) begin
+            oneline_stream(ONELINE_STREAM, full[0], rate, span);
+            $display("note: oneline threshold %0d %s %0d slots: %0d in %0d cycles, %0d%%", threshold,
+                     ordered ? "ordered" : "relaxed", full ? 16 : 1, ONELINE_STREAM, span, rate);
+            if (rate < ONELINE_RATE_PCT)
+              fail($sformatf("one-line micro-ops with %0d active slots at threshold %0d, %s mode, accepted at %0d%% of cycles, expected %0d%%",
+                             full ? 16 : 1, threshold, ordered ? "ordered" : "relaxed", rate, ONELINE_RATE_PCT));
+            if (oneline_lowest < 0 || rate < oneline_lowest) oneline_lowest = rate;
+          end
+        end
+      end
+      $display("FIGURE oneline_rate_pct %0d", oneline_lowest);
+      ring_write(RESET_THRESHOLD, 1, 0);
       drain_and_check();
     endtask
 
@@ -3125,6 +3155,7 @@ module ssu_tb;
       "wrapper": watchdog_ns = 400000.0;
       "resets": watchdog_ns = 400000.0;
       "ring": watchdog_ns = 300000.0;
+      "oneline": watchdog_ns = 400000.0;
       default: watchdog_ns = 150000.0;
     endcase
     fork
