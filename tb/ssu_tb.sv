@@ -547,6 +547,19 @@ module ssu_tb;
   bit [15:0] tlb_pipe_mask [2];
   bit [575:0] tlb_pipe_vpn [2];
   micro_op tlb_expect [$];
+  int tlb_expect_id [$];
+  longint request_cycle [int];
+
+  // Request spacing, checked from an empty unit that holds all its credits
+  bit spacing_check = 0;
+  longint spacing_start_edge = -1;
+  longint spacing_last_request = -1;
+  int spacing_last_lines = 0;
+  int spacing_lines_sent = 0;
+  int spacing_transfers_base = 0;
+  int transfers_at_edge [longint];
+  int spacing_exact = 0;
+  int spacing_requests = 0;
 
   // L1 model
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_DROPS, READY_LOW} ready_mode_t;
@@ -618,6 +631,12 @@ module ssu_tb;
   bit [5:0] ring_thresholds [] = '{6'd37, 6'd0, 6'd5, 6'd32, 6'd63};
   int synonym_group_lines [] = '{4, 12, 5, 13, 6, 14, 7, 15};
 
+  // Request spacing cases: one-line micro-ops held in the buffer, one-line
+  // micro-ops right ahead of B, and B's width, lines and elements
+  int spacing_cases [9][5] = '{'{24, 1, 2, 3, 10}, '{24, 1, 2, 7, 16}, '{24, 1, 3, 4, 8}, '{25, 2, 3, 5, 8},
+                               '{20, 3, 2, 9, 12}, '{16, 4, 2, 2, 16}, '{28, 2, 3, 1, 8}, '{26, 1, 2, 4, 6},
+                               '{22, 1, 1, 6, 14}};
+
   // Monitor: runs just before every rising clk edge
   function automatic void strobe();
     longint at_edge;
@@ -653,7 +672,7 @@ module ssu_tb;
 
     monitor_l1(at_edge);
     monitor_sequencer(at_edge);
-    monitor_tlb();
+    monitor_tlb(at_edge);
     monitor_probes(at_edge);
     flush_model_errors();
   endfunction
@@ -756,16 +775,18 @@ module ssu_tb;
         log_edge.push_back(at_edge);
       end
     end
+    if (spacing_check) transfers_at_edge[at_edge] = transfers;
   endfunction
 
   function automatic void monitor_sequencer(longint at_edge);
     bit [37:0] line;
+    int id;
     if (!(seq_valid && seq_ready === 1'b1)) return;
     if (!offer_active) begin
       fail("micro-op accepted that the bench did not offer");
       return;
     end
-    void'(model.accept(offer, at_edge));
+    id = model.accept(offer, at_edge);
     offer_taken = 1;
     accept_count++;
     if (accept_first_edge < 0) accept_first_edge = at_edge;
@@ -777,6 +798,7 @@ module ssu_tb;
       drop_times.push_back($realtime);
     end else if (!offer.empty()) begin
       tlb_expect.push_back(offer);
+      tlb_expect_id.push_back(id);
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (!offer.slot_active(slot)) continue;
         line = model.map.physical(offer.slot_address(slot)) >> 6;
@@ -786,8 +808,9 @@ module ssu_tb;
     end
   endfunction
 
-  function automatic void monitor_tlb();
+  function automatic void monitor_tlb(longint at_edge);
     micro_op op;
+    int id;
     bit [47:0] address;
     if (tlb_req_valid !== 1'b1) return;
     tlb_pipe_valid[0] = 1'b1;
@@ -798,6 +821,9 @@ module ssu_tb;
       return;
     end
     op = tlb_expect.pop_front();
+    id = tlb_expect_id.pop_front();
+    request_cycle[id] = at_edge;
+    if (spacing_check) check_spacing(op, model.store_edge[id], at_edge);
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (!op.slot_active(slot)) continue;
       address = op.slot_address(slot);
@@ -807,6 +833,48 @@ module ssu_tb;
         fail($sformatf("DTLB request of age %0d slot %0d: VPN 0x%09h, expected 0x%09h",
                        op.age, slot, tlb_req_vpn[36*slot +: 36], address[47:12]));
     end
+  endfunction
+
+  // Lines that a micro-op counts at C1: its distinct virtual line addresses
+  function automatic int counted_lines(micro_op op);
+    bit seen [bit [41:0]];
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (op.slot_active(slot)) seen[op.slot_address(slot) >> 6] = 1'b1;
+    return seen.num();
+  endfunction
+
+  // Lines taken by the L1 up to edge `at_edge` since the spacing check began
+  function automatic int taken_since_start(longint at_edge);
+    if (at_edge < spacing_start_edge || !transfers_at_edge.exists(at_edge)) return 0;
+    return transfers_at_edge[at_edge] - spacing_transfers_base;
+  endfunction
+
+  // A request leaves in the first cycle that is two after its acceptance
+  // and max(L', P) after the previous request, once its L credits are free.
+  // Free credits are bounded from below by the 32 of an empty unit, less the
+  // lines of the requests sent, plus the lines the L1 has taken. Merges and
+  // synonyms only add to them. A credit comes back through registers, so a
+  // line taken at edge e is counted only for requests from cycle e+4.
+  function automatic void check_spacing(micro_op op, longint accepted, longint at_edge);
+    int lines;
+    int free_bound;
+    longint earliest;
+    lines = counted_lines(op);
+    earliest = accepted + 2;
+    if (spacing_last_request >= 0 && spacing_last_request + longint'((spacing_last_lines > MATRIX_PASSES) ? spacing_last_lines : MATRIX_PASSES) > earliest)
+      earliest = spacing_last_request + longint'((spacing_last_lines > MATRIX_PASSES) ? spacing_last_lines : MATRIX_PASSES);
+    free_bound = CREDITS - spacing_lines_sent + taken_since_start(earliest - 4);
+    spacing_requests++;
+    if (lines <= free_bound) spacing_exact++;
+    if (at_edge < earliest)
+      fail($sformatf("DTLB request of age %0d (%0d lines) in cycle %0d, before cycle %0d: accepted at edge %0d, previous request in cycle %0d with %0d lines",
+                     op.age, lines, at_edge, earliest, accepted, spacing_last_request, spacing_last_lines));
+    else if (at_edge > earliest && lines <= free_bound)
+      fail($sformatf("DTLB request of age %0d (%0d lines) in cycle %0d, expected in cycle %0d: accepted at edge %0d, previous request in cycle %0d with %0d lines, at least %0d credits free",
+                     op.age, lines, at_edge, earliest, accepted, spacing_last_request, spacing_last_lines, free_bound));
+    spacing_lines_sent += lines;
+    spacing_last_request = at_edge;
+    spacing_last_lines = lines;
   endfunction
 
   function automatic void monitor_probes(longint at_edge);
@@ -1189,6 +1257,8 @@ module ssu_tb;
       clocks_exact = 0;
       model.discard();
       tlb_expect.delete();
+      tlb_expect_id.delete();
+      spacing_check = 0;
       l1_hold_check = 0;
       latency_edge[0] = -1;
       latency_edge[1] = -1;
@@ -2556,8 +2626,97 @@ module ssu_tb;
       model.map.pinned.delete();
     endtask
 
+    // Start the spacing check on an empty unit that holds all its credits
+    task spacing_start();
+      wait_drained(1500);
+      wait_cycles(8);
+      transfers_at_edge.delete();
+      spacing_start_edge = cycle + 1;
+      spacing_transfers_base = transfers;
+      spacing_last_request = -1;
+      spacing_last_lines = 0;
+      spacing_lines_sent = 0;
+      spacing_check = 1;
+    endtask
+
+    // At threshold 32 with the L1 ready, `held` one-line micro-ops wait in
+    // the buffer and keep their credits. Then `ahead` one-line micro-ops, B
+    // and a one-line C follow back to back. B's lines fit in the credits
+    // left and its elements need not. Each request must leave in the cycle
+    // that its acceptance and the request before it give, as long as the
+    // lines sent so far fit in 32 credits.
+    task spacing_case(int held, int ahead, int width, int lines, int elements);
+      micro_op op;
+      bit [47:0] region;
+      int first_id;
+      int id;
+      int sent;
+      int op_lines [$];
+      longint earliest;
+      longint previous;
+      string what;
+      string name;
+      wait_drained(1500);
+      wait_cycles(8);
+      first_id = model.next_id;
+      for (int i = 0; i < held + ahead; i++) begin
+        seq_queue.push_back(stim.small_op(stim.line_address(stim.region, i % 8, 32 + i / 8), 4 * stim.random_below(16), 2));
+        op_lines.push_back(1);
+      end
+      region = stim.region;
+      stim.region = REGION_C;
+      op = stim.build_op(lines, width, elements);
+      stim.region = region;
+      seq_queue.push_back(op);
+      op_lines.push_back(counted_lines(op));
+      seq_queue.push_back(stim.small_op(stim.line_address(stim.region, 7, 63), 4 * stim.random_below(16), 2));
+      op_lines.push_back(1);
+      wait_offers_done(300);
+      wait_drained(1500);
+
+      what = $sformatf("%0d held, %0d one-line ahead of B (width %0d, %0d lines, %0d elements)", held, ahead, width, lines, elements);
+      sent = 0;
+      previous = -1;
+      foreach (op_lines[i]) begin
+        id = first_id + i;
+        if (i < held) name = $sformatf("held micro-op %0d", i);
+        else if (i < held + ahead) name = $sformatf("one-line micro-op %0d ahead of B", held + ahead - i);
+        else if (i == held + ahead) name = "B";
+        else name = "C behind B";
+        if (!request_cycle.exists(id)) begin
+          fail($sformatf("%s: %s sent no DTLB request", what, name));
+          return;
+        end
+        earliest = model.store_edge[id] + 2;
+        if (previous >= 0 && previous + longint'((op_lines[i-1] > MATRIX_PASSES) ? op_lines[i-1] : MATRIX_PASSES) > earliest)
+          earliest = previous + longint'((op_lines[i-1] > MATRIX_PASSES) ? op_lines[i-1] : MATRIX_PASSES);
+        if (request_cycle[id] < earliest || (request_cycle[id] != earliest && sent + op_lines[i] <= CREDITS))
+          fail($sformatf("%s: %s requested in cycle %0d, expected %0d (accepted at edge %0d, previous request in cycle %0d, %0d credits free)",
+                         what, name, request_cycle[id], earliest, model.store_edge[id], previous, CREDITS - sent));
+        previous = request_cycle[id];
+        sent += op_lines[i];
+      end
+      if (op_lines[held + ahead] != lines) fail($sformatf("%s: B was built with %0d lines", what, op_lines[held + ahead]));
+    endtask
+
     task test_multiline();
       int accepted_before;
+
+      // request spacing behind one-line micro-ops
+      ring_write(6'd32, 1, 0);
+      foreach (spacing_cases[i])
+        spacing_case(spacing_cases[i][0], spacing_cases[i][1], spacing_cases[i][2], spacing_cases[i][3], spacing_cases[i][4]);
+      ring_write(RESET_THRESHOLD, 1, 0);
+
+      // the rest of the run has its request cycles checked
+      spacing_start();
+
+      // one to six lines with the L1 always ready, so that most requests
+      // have their credits surely free
+      knob_lines_max = 6;
+      traffic = TRAFFIC_RANDOM;
+      wait_cycles(1500);
+      drain_and_check();
 
       // sixteen-line micro-ops, then one-line ones
       for (int i = 0; i < 8; i++) seq_queue.push_back(stim.build_op(16, stim.random_below(3), 16));
@@ -2611,6 +2770,10 @@ module ssu_tb;
       drain_and_check();
       knob_synonym_pct = 0;
       model.map.synonyms = 0;
+      spacing_check = 0;
+      $display("note: %0d DTLB requests checked for spacing, %0d of them with their credits surely free", spacing_requests, spacing_exact);
+      if (spacing_exact < 300)
+        fail($sformatf("only %0d of %0d DTLB requests had their credits surely free", spacing_exact, spacing_requests));
     endtask
 
     task test_reuse();
