@@ -2293,6 +2293,53 @@ module ssu_tb;
       check_config(RESET_THRESHOLD, $sformatf("after a ring reset %0d cycles into an update", offset));
     endtask
 
+    // Ten entries of ages a to a+9 wait with the L1 held off. A probe of age
+    // a+100 to another line turns them old together at `delay` + 2 cycles
+    // from the start, and a clear_errors update goes out at a ring edge
+    // about 35 cycles after it. The read of err_old that follows also
+    // shifts in `next_value`. Returns the edge at which they turned old
+    // less the first clk edge after the update.
+    task old_at_clear(int delay, ring_register_t next_value, output int offset, output int count);
+      ring_register_t value;
+      real capture_ns;
+      bit serial_out;
+      int first_id;
+      int serial;
+      longint start;
+      longint old_edge;
+      longint update_edge;
+      wait_drained(1500);
+      ready_mode = READY_LOW;
+      first_id = model.next_id;
+      for (int i = 0; i < 10; i++)
+        seq_queue.push_back(stim.small_op(stim.line_address(stim.region, i % 8, 48 + i / 8), 4 * stim.random_below(16), 2));
+      wait_offers_done(100);
+      wait_until_edge(accept_last_edge + 8);
+      serial = model.store_serial[first_id];
+      start = cycle + 1;
+      old_edge = start + delay + 2;
+      schedule_probe(start + delay, 0, far_line(delay), 8'hFF, serial + 100);
+
+      // update sampled at the second ring edge of this pair
+      ring_wait(3);
+      ring_step(0, 0, 1, 0, serial_out);
+      @(posedge ring_clk);
+      update_edge = cycle + 1;
+      #(ring_period_ns / 4.0);
+      ring_pins_next = '0;
+      apply_pins();
+      dropped_expected = 0;
+      drop_times.delete();
+
+      ring_wait(17);
+      wait_until_edge(old_edge + 4);
+      ring_wait(17);
+      ready_mode = READY_ALWAYS;
+      ring_access(next_value, 0, value, capture_ns);
+      offset = int'(old_edge - update_edge);
+      count = value.err_old;
+    endtask
+
     task test_ring();
       ring_register_t value;
       ring_register_t previous;
@@ -2302,6 +2349,12 @@ module ssu_tb;
       int old_before;
       int serial;
       int first_id;
+      int window;
+      int offset;
+      int count;
+      int last_zero;
+      int first_ten;
+      int lowest_offset;
       longint taken_edge;
       bit [47:0] x_va;
       bit [47:0] y_va;
@@ -2415,6 +2468,39 @@ module ssu_tb;
       ring_read(value, capture_ns);
       if (value.err_old !== 16'(old_before + 5))
         fail($sformatf("err_old reads %0d, expected %0d after five entries became old", value.err_old, old_before + 5));
+
+      // Entries turning old across a clear_errors update. The core applies
+      // it somewhere from the update to 16 ring cycles later, so offsets in
+      // that window, with a clk cycle more at each end for an edge that
+      // falls together with the clear, may read 0 or 10. Earlier ones must
+      // read 0 and later ones 10, and ten entries that turn old at one edge
+      // are never counted apart.
+      ring_write(6'd32, 1, 0);
+      value = ring_register_t'(40'(stim.random64()));
+      value.drain_threshold = 6'd32;
+      value.ordering_mode = 1'b1;
+      value.clear_errors = 1'b1;
+      ring_load(value);
+      window = int'($ceil(16.0 * ring_period_ns / period_ns));
+      last_zero = -1000;
+      first_ten = 1000;
+      for (int delay = 2; delay <= 190; delay++) begin
+        if (delay == 190) value.clear_errors = 1'b0;
+        old_at_clear(delay, value, offset, count);
+        if (count != 0 && count != 10)
+          fail($sformatf("err_old reads %0d after ten entries turned old together %0d cycles from a clear_errors update, expected 0 or 10", count, offset));
+        else if (offset < -1 && count != 0)
+          fail($sformatf("err_old reads %0d after ten entries turned old %0d cycles before a clear_errors update, expected 0", count, -offset));
+        else if (offset > window + 1 && count != 10)
+          fail($sformatf("err_old reads %0d after ten entries turned old %0d cycles after a clear_errors update, expected 10", count, offset));
+        if (delay == 2) lowest_offset = offset;
+        if (count == 0 && offset > last_zero) last_zero = offset;
+        if (count == 10 && offset < first_ten) first_ten = offset;
+      end
+      $display("note: err_old across clear_errors, offsets %0d to %0d: 0 up to %0d, 10 from %0d, either allowed from -1 to %0d",
+               lowest_offset, offset, last_zero, first_ten, window + 1);
+      ring_write(RESET_THRESHOLD, 1, 0);
+      drain_and_check();
 
       // ring reset during an update
       ring_write(6'd9, 1, 0);
