@@ -166,12 +166,19 @@ the read stage, the line buffer and the ``l1_`` registers) no longer count,
 so at threshold 2 a lone second entry waits even while the first one is
 still offered. Entries are also picked regardless of the threshold:
 
-* while a micro-op waits for free entries;
+* while fewer than 8 entries are free, or a micro-op waits for free entries;
 * once a probe has found an older store in the buffer, until that entry has
   been sent;
 * once 16 cycles have passed without a write into the buffer, until it is
   empty (the idle drain);
 * while any entry is old.
+
+An entry is reserved for each counted line of a micro-op at its DTLB request,
+and it is free again in the cycle after the L1 takes its line, or at once
+when the line merges into another entry. Keeping 8 entries free lets a stream
+of one-line micro-ops run at one a cycle at every threshold while the L1
+takes a line every cycle. So more than 24 entries wait only while the L1
+holds lines back.
 
 Idle drain. When the last write into the buffer is at edge w and the
 threshold has not picked the waiting entries, the oldest of them is picked at
@@ -186,8 +193,7 @@ until the buffer is empty, also for lines written meanwhile. It ends in the
 first cycle in which no entry waits and no picked line is left, and a line
 written in exactly that cycle waits for a new count of 16. A core reset stops
 it and clears the count. While ``l1_ready`` is low the lines wait in the
-unit and the flush keeps running. Releases 1.2 and earlier wait 64 cycles (a
-pick at edge w+65, the line offered from cycle w+68).
+unit and the flush keeps running.
 
 Load probe port
 ---------------
@@ -265,7 +271,9 @@ never a mixture of two updates. The counters are counted in the ``clk`` domain
 and copied to the node as a whole; a capture shows a copy that is at most 16
 ``ring_clk`` cycles old and that the counters really held at one moment, so a
 read during a burst of errors is never torn. ``clear_errors`` clears the
-counters in the core when the update is applied.
+counters in the core when the update is applied. An entry that turned old,
+or a micro-op that was dropped, at an edge before the one that applies the
+clear is cleared with the count, and one at that edge or later is counted.
 
 Resets
 ------

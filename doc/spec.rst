@@ -167,7 +167,8 @@ The drain picks while at least ``drain_threshold`` valid entries are not yet
 picked, so the buffer settles at the threshold less one, and a picked entry
 is always sent. It also picks regardless of the threshold:
 
-* while a micro-op waits at C1 for credits (``credit_wait``);
+* while fewer than 8 credits are free, or a micro-op waits at C1 for credits
+  (both ``credit_wait``);
 * after a probe finds an older store in an entry, until that entry is sent;
 * once 16 cycles have passed without a write into the buffer, until the
   buffer is empty (the idle drain);
@@ -176,6 +177,17 @@ is always sent. It also picks regardless of the threshold:
 These keep every wait finite. With threshold 20, 18 entries and a 16-line
 micro-op waiting, nothing would otherwise move again, and with threshold 8
 and one store held, a younger load to its bytes would replay for ever.
+
+The reserve of 8 credits keeps one-line micro-ops flowing at every threshold.
+A line holds its credit for about five cycles from its request to its write,
+then while it waits, and then four cycles from its pick until the cycle after
+the L1 takes it. Above a threshold of about 22 the waiting lines and those in
+flight take all 32 credits, and a stream would stall at C1. ``credit_wait``
+is registered from ``credits_next``, so the drain picks in the cycle in which
+fewer than 8 credits are free, and that pick's credit reaches the request
+decision four cycles later. A stream of one request a cycle spends five
+credits in that time, so 8 leaves three in hand. At most 24 entries then wait
+while the L1 takes lines.
 
 The idle drain counts the cycles since the last write into the buffer. The
 count is cleared at every write and by a core reset, and stops at 64. The
@@ -188,9 +200,7 @@ cycle in which the flush finds the buffer empty, since the empty test does
 not see the entry being written: the flush ends, and the new line waits for
 a new count of 16. With the last write at edge w and entries still waiting,
 the drain picks the oldest at edge w+17, and its line is in the ``l1_``
-registers from cycle w+20. Release 1.3 made this change as a metal-only fix.
-Releases 1.2 and earlier start the idle drain after 64 cycles, with the pick
-at edge w+65.
+registers from cycle w+20.
 
 Ages and probes
 ---------------
@@ -227,7 +237,9 @@ registers, following their timing. ``flight_oldest_age`` comes with
 ``flight_old``, and an entry allocated from an old line (``mrg_old``) starts
 old. An old entry or micro-op counts as older than every probe. An old entry
 is drained at once and adds one to ``err_old``, counted when it turns old or
-when it is allocated old. Without the bit in flight, a micro-op that waits at
+when it is allocated old. The entries that turn old at one edge are summed
+and added at the next edge, where a clear applied at that edge takes them
+too. Without the bit in flight, a micro-op that waits at
 C1 for credits while ``l1_ready`` is low could fall 256 ages behind and look
 younger than the probes.
 
@@ -829,7 +841,8 @@ signal                     bits  meaning
 ``flight_fresh``           1     the oldest such micro-op was accepted at the last
                                  edge, so its age is not yet in ``newest_age``
 ``mrg_old``                1     the micro-op of the ``mrg_`` line is old
-``credit_wait``            1     the second stage waits for write-buffer entries
+``credit_wait``            1     fewer than 8 credits are free, or the second stage
+                                 waits for write-buffer entries
 ``err_drop_inc``           1     a micro-op was dropped as misaligned
 ========================== ===== ====================================================
 
@@ -863,7 +876,8 @@ signal                     bits  meaning
 ``cfg_ordered``            1     ordering mode
 ``cfg_valid``              1     the core holds a configuration fetched since its
                                  reset; ``seq_ready`` stays low until it rises
-``err_old_inc``            1     (from the back) an entry became old
+``err_old_count``          6     (from the back) entries that turned old or were
+                                 allocated old at the last edge
 ========================== ===== ====================================================
 
 Memory BIST

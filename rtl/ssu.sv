@@ -180,7 +180,7 @@ module ssu
   logic cfg_ordered;
   logic cfg_valid;
   logic err_drop_inc;
-  logic err_old_inc;
+  logic [5:0] err_old_count;
 
   ssu_ring u_ring (
     .ring_clk(ring_clk),
@@ -193,7 +193,7 @@ module ssu
     .clk(core_clk),
     .core_reset(core_reset),
     .err_drop_inc(err_drop_inc),
-    .err_old_inc(err_old_inc),
+    .err_old_count(err_old_count),
     .cfg_threshold(cfg_threshold),
     .cfg_ordered(cfg_ordered),
     .cfg_valid(cfg_valid)
@@ -502,7 +502,7 @@ module ssu
     .acc_valid(acc_valid),
     .acc_age(acc_age),
     .credit_merge(credit_merge),
-    .err_old_inc(err_old_inc),
+    .err_old_count(err_old_count),
     .newest_age(newest_age),
     .probe_sample_valid(probe_sample_valid),
     .probe_sample_age(probe_sample_age),

@@ -9,7 +9,7 @@
 // meets the DTLB answer and never stalls.
 module ssu_agu
   import ssu_pkg::SLOTS, ssu_pkg::SLOT_BITS, ssu_pkg::AGE_BITS;
-  import ssu_pkg::VA_BITS, ssu_pkg::VPN_BITS, ssu_pkg::CREDITS;
+  import ssu_pkg::VA_BITS, ssu_pkg::VPN_BITS, ssu_pkg::CREDITS, ssu_pkg::CREDIT_RESERVE;
 #(
   parameter int MATRIX_SLOTS = ssu_pkg::MATRIX_SLOTS
 ) (
@@ -122,8 +122,7 @@ module ssu_agu
   // count twice and the merge returns the credit.
   logic [SLOTS-1:0] repeated;
   logic [SLOTS-1:0] first;
-  logic split;
-  logic [4:0] elements;
+  logic [4:0] lines;
 
   always_comb begin
     repeated = '0;
@@ -136,24 +135,7 @@ module ssu_agu
   end
 
   assign first = active & ~repeated;
-
-  // More than one line
-  // Checked bit by bit over all active keys rather than from the pairwise
-  // compares, which keeps it a few gates shorter on the request path.
-  logic [KEY_BITS-1:0] ones;
-  logic [KEY_BITS-1:0] zeros;
-
-  always_comb begin
-    ones = '0;
-    zeros = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      ones = ones | ({KEY_BITS{active[s]}} & key[s]);
-      zeros = zeros | ({KEY_BITS{active[s]}} & ~key[s]);
-    end
-  end
-
-  assign split = |(ones & zeros);
-  assign elements = pair_mode ? 5'($countones(op_mask[SLOTS/2-1:0])) : 5'($countones(op_mask));
+  assign lines = 5'($countones(first));
 
   // Request fields
   for (genvar s = 0; s < SLOTS; s++) begin : g_vpn
@@ -164,7 +146,6 @@ module ssu_agu
 
   // Stage register
   logic held;
-  logic [SLOTS-1:0] held_first;
   logic [4:0] held_lines;
   logic [1:0] held_size;
   logic [AGE_BITS-1:0] held_age;
@@ -173,13 +154,9 @@ module ssu_agu
 
   assign take = op_valid && (!held || request);
 
-  // The count is taken here rather than before the register, to keep the
-  // compares and the count out of one cycle.
-  assign held_lines = 5'($countones(held_first));
-
   always_ff @(posedge clk) begin
     if (take) begin
-      held_first <= first;
+      held_lines <= lines;
       held_size <= size;
       held_age <= op_age;
       held_data <= op_data;
@@ -220,15 +197,18 @@ module ssu_agu
   assign held_next = !core_reset && (take || (held && !request));
 
   // Request decision
-  // The full line count is too late for the request and seq_ready registers.
-  // A micro-op moving in goes at once when its element count fits in the
-  // credits or all its slots share one line. Otherwise it waits a cycle and
-  // goes on its registered count.
-  assign fits_now = credits_next >= {1'b0, elements} || (!split && credits_next != 6'd0);
+  // A micro-op moving in goes at once when its line count fits in the
+  // credits. This compare, after the line count, is the longest path of the
+  // block.
+  assign fits_now = credits_next >= {1'b0, lines};
   assign fits_held = credits_next >= {1'b0, held_lines};
   assign request_next = held_next && spacing_next == 4'd0 && (take ? fits_now : fits_held);
   assign free_next = !held_next || request_next;
 
+  // The drain is asked to pick when the held micro-op waits for credits, and
+  // also whenever fewer than CREDIT_RESERVE credits are free. A credit comes
+  // back about five cycles after its pick, so without the reserve a high
+  // threshold keeps the credits that a stream of one-line micro-ops needs.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       held <= 1'b0;
@@ -239,7 +219,7 @@ module ssu_agu
       held <= held_next;
       credits <= credits_next;
       spacing <= spacing_next;
-      credit_wait <= held && spacing == 4'd0 && credits < {1'b0, held_lines};
+      credit_wait <= (held && spacing == 4'd0 && credits < {1'b0, held_lines}) || credits_next < 6'(CREDIT_RESERVE);
     end
   end
 

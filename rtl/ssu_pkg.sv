@@ -15,6 +15,7 @@ package ssu_pkg;
 
   // Write buffer
   localparam int CREDITS = 32;
+  localparam int CREDIT_RESERVE = 8;
 
   // Slots compared per matrix pass (8 to 16)
   localparam int MATRIX_SLOTS = 16;

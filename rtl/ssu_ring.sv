@@ -16,7 +16,7 @@ module ssu_ring (
   input  logic       clk,
   input  logic       core_reset,
   input  logic       err_drop_inc,
-  input  logic       err_old_inc,
+  input  logic [5:0] err_old_count,
   output logic [5:0] cfg_threshold,
   output logic       cfg_ordered,
   output logic       cfg_valid
@@ -258,11 +258,17 @@ module ssu_ring (
     end
   end
 
+  // Entries that turn old at one edge arrive as one count a cycle later, so a
+  // clear applied at that later edge takes them too.
+  logic [16:0] err_old_sum;
+
+  assign err_old_sum = {1'b0, err_old} + {11'd0, err_old_count};
+
   always_ff @(posedge clk) begin
     if (clear_counters) begin
       err_old <= 16'd0;
-    end else if (err_old_inc && (err_old != 16'hffff)) begin
-      err_old <= err_old + 16'd1;
+    end else begin
+      err_old <= err_old_sum[16] ? 16'hffff : err_old_sum[15:0];
     end
   end
 

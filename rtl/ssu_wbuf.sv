@@ -20,7 +20,7 @@ module ssu_wbuf (
   input  logic          acc_valid,
   input  logic [7:0]    acc_age,
   output logic          credit_merge,
-  output logic          err_old_inc,
+  output logic [5:0]    err_old_count,
   output logic [7:0]    newest_age,
 
   input  logic [1:0]    probe_sample_valid,
@@ -170,7 +170,6 @@ module ssu_wbuf (
   logic [7:0]       line_distance;
   logic             line_old;
   logic [5:0]       aged_count;
-  logic [6:0]       old_pending;
 
   always_comb begin
     for (int e = 0; e < 32; e++) begin
@@ -190,15 +189,11 @@ module ssu_wbuf (
     end
   end
 
-  // Several entries of one micro-op turn old together, so the count waits here
-  // and leaves as one pulse a cycle.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      old_pending <= '0;
-      err_old_inc <= 1'b0;
+      err_old_count <= '0;
     end else begin
-      old_pending <= old_pending + 7'(aged_count) - 7'(old_pending != 7'd0);
-      err_old_inc <= old_pending != 7'd0;
+      err_old_count <= aged_count;
     end
   end
 
