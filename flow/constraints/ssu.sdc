@@ -56,15 +56,21 @@ proc hold_register {name value} {
     if {![regexp "^u_wrapper\\.${pattern}(\\$|\$)" [get_full_name $cell]]} {
       continue
     }
+    # Synthesis may name other cells after the register, such as a tie cell on its enable, so
+    # only a register's own outputs are held.
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      if {[get_name $pin] eq "Q"} {
-        # The register's own output, before synthesis
-        set_case_analysis $value $pin
-      } else {
-        # The complement of the register, on the kit flop's QN
-        set_case_analysis [expr {!$value}] $pin
+      switch -- [get_name $pin] {
+        Q {
+          # The register's own output, before synthesis
+          set_case_analysis $value $pin
+          incr found
+        }
+        QN {
+          # The complement of the register, on the kit flop's QN
+          set_case_analysis [expr {!$value}] $pin
+          incr found
+        }
       }
-      incr found
     }
   }
   if {!$found} {
