@@ -161,17 +161,18 @@ reach the L1 in age order.
 When lines are sent. An entry waits from the cycle after its line is written
 until the drain picks it, and a picked entry is always sent. The drain picks
 the oldest waiting entry at an edge where at least ``drain_threshold``
-entries wait. Picked entries that the L1 has not yet taken (up to three, in
-the read stage, the line buffer and the ``l1_`` registers) no longer count,
-so at threshold 2 a lone second entry waits even while the first one is
-still offered. Entries are also picked regardless of the threshold:
+entries wait. Picked entries that the L1 has not yet taken (up to four: one
+waiting for its read, and one each in the macro outputs, the line buffer and
+the ``l1_`` registers) no longer count, so at threshold 2 a lone second entry
+waits even while the first one is still offered. Entries are also picked
+regardless of the threshold:
 
 * while a micro-op waits for free entries;
-* once a probe has found an older store in the buffer, until that entry has
-  been sent;
+* once a probe compared after the cycle of the line's write has found an
+  older store in the buffer, until that entry has been picked;
 * once 16 cycles have passed without a write into the buffer, until it is
   empty (the idle drain);
-* while any entry is old.
+* while any entry that the drain has not picked is old.
 
 Idle drain. When the last write into the buffer is at edge w and the
 threshold has not picked the waiting entries, the oldest of them is picked at

@@ -146,6 +146,11 @@ What the models leave out
   that writes both bytes of line 0.
 * Granules. A line of two bytes is one granule, so a probe to the line always
   overlaps.
+* The drain rules for picked entries. The pipeline model holds at most two
+  picked lines (the read-ahead slot and the ``l1_`` registers), its
+  threshold counts them with every other allocated entry, and a probe hit or
+  an old entry keeps the drain on until the L1 takes that entry. The design
+  counts and forces only entries that the drain has not picked.
 * Resets, the wrapper and the BIST in the pipeline model, and the error
   counter snapshot in the message model.
 * The relaxed-mode case below needs four entries and is argued by hand.
@@ -296,8 +301,6 @@ each of them.
 * An entry stays allocated until the L1 takes its line, and its credit is
   returned then. The probe compare therefore needs only the tags, and a line
   is visible to probes until L1 acceptance.
-* The threshold counts every allocated entry, including the two lines in the
-  read-ahead slot and the ``l1_`` registers.
 * The drain reads the next line when the read-ahead slot is empty, the output
   registers are empty, or ``l1_ready`` is high in the same cycle. Without the
   last term the drain sends only every other cycle.

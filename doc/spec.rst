@@ -160,18 +160,21 @@ buffer while those still wait for the L1. Data bytes outside the mask are
 driven as zero. ``l1_ready`` from its pin enables the ``l1_`` port registers
 in the same cycle (its own port register serves the wrapper only). With the
 line read ahead, the drain sends a line every cycle and never loses or
-repeats one when ``l1_ready`` drops. An entry is freed, and its credit
-returned, at the edge where the L1 takes its line.
+repeats one when ``l1_ready`` drops. While the L1 holds off, up to four
+picked entries wait for it: one for its read, and one each in the macro
+outputs, the line buffer and the ``l1_`` registers. An entry is freed, and
+its credit returned, at the edge where the L1 takes its line.
 
 The drain picks while at least ``drain_threshold`` valid entries are not yet
 picked, so the buffer settles at the threshold less one, and a picked entry
 is always sent. It also picks regardless of the threshold:
 
 * while a micro-op waits at C1 for credits (``credit_wait``);
-* after a probe finds an older store in an entry, until that entry is sent;
+* after a probe finds an older store in an entry, until that entry has been
+  picked;
 * once 16 cycles have passed without a write into the buffer, until the
   buffer is empty (the idle drain);
-* while any entry is old.
+* while any entry that the drain has not picked is old.
 
 These keep every wait finite. With threshold 20, 18 entries and a 16-line
 micro-op waiting, nothing would otherwise move again, and with threshold 8
