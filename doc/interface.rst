@@ -44,7 +44,7 @@ age 63, which makes N = 63. A probe of age 130 to the store's bytes then has
 distance -67, while the store's distance is 63, so the store is older and the
 probe replays.
 
-The ages that enter N at one edge must lie within 127 of each other and of N.
+N and the ages that enter at one edge must lie on an arc of at most 127.
 Beyond that the unit can take the wrong age as the newest, and a store that
 is not yet old can wrap around and look younger than it is.
 
@@ -287,27 +287,31 @@ synchronizer in its own domain. Each may be asserted alone, at any time.
 ``probe_answer_valid`` go low as soon as ``rst_n`` falls, with or without a
 running ``clk``, and no transfer happens on any port from then on. Buffered
 lines, micro-ops in flight, outstanding probes and the error counters are
-discarded. After ``rst_n`` rises, the core fetches the ring's current
+discarded. A core reset clears N, and the first age to enter after it
+becomes N. After ``rst_n`` rises, the core fetches the ring's current
 configuration, and ``seq_ready`` rises once it has it, within 64 ``clk``
 cycles plus 16 ``ring_clk`` cycles, provided the ring is out of reset. The
-first micro-op may then be offered in the first cycle of ``seq_ready``. A
-configuration update under way when ``rst_n`` falls is still completed on
-the ring side, and the fetch then brings the node's configuration, so the
-core always ends with it.
+first micro-op may then be offered in the first cycle of ``seq_ready``.
+Probes sampled from the fifth ``clk`` edge after ``rst_n`` rises are answered
+and count towards N. Earlier ones are ignored. A configuration update under
+way when ``rst_n`` falls is still completed on the ring side, and the fetch
+then brings the node's configuration, so the core always ends with it.
 
 ``ring_rst_n``. The ring register and the node's configuration return to their
 reset values, and the node sends that configuration to the core as one update,
 once ``ring_rst_n`` has risen again. The core keeps running with its previous
-configuration until then. An update that was under way when ``ring_rst_n``
-fell may or may not be applied before the defaults. It is applied whole if at
-all, and the defaults always follow as one update. The error counters in the
-core are kept, but the node's copy of them is cleared, so a capture within 16
-``ring_clk`` cycles after ``ring_rst_n`` rises may read zero counts. The node
-takes a new copy only from a snapshot that the core has acknowledged, so
-after a ring reset the counts read zero until the core clock has run long
-enough to answer one. With ``clk`` stopped (while ``rst_n`` is held low, for
-example) every capture after a ring reset reads zero counts, never the counts
-from before the reset. The bound of 16 cycles holds while ``clk`` runs.
+configuration until then. The first ring operation may be sampled at the third
+``ring_clk`` edge after ``ring_rst_n`` rises. An update that was under way
+when ``ring_rst_n`` fell may or may not be applied before the defaults. It is
+applied whole if at all, and the defaults always follow as one update. The
+error counters in the core are kept, but the node's copy of them is cleared,
+so a capture within 16 ``ring_clk`` cycles after ``ring_rst_n`` rises may read
+zero counts. The node takes a new copy only from a snapshot that the core has
+acknowledged, so after a ring reset the counts read zero until the core clock
+has run long enough to answer one. With ``clk`` stopped (while ``rst_n`` is
+held low, for example) every capture after a ring reset reads zero counts,
+never the counts from before the reset. The bound of 16 cycles holds while
+``clk`` runs.
 
 ``wrstn``. The wrapper's registers return to their reset values, so the
 instruction becomes ``WS_BYPASS`` and the core clock is taken from ``clk``
