@@ -103,7 +103,8 @@ the L1 taking a line every cycle and no configuration or reset activity, the
 unit accepts a micro-op in every cycle. A micro-op of L lines delays the
 micro-ops behind it by L - 1 cycles in all, when the write buffer has room.
 Because ``seq_ready`` is decided a cycle ahead, up to two more micro-ops may be
-accepted before the delay shows.
+accepted before the delay shows. A dropped or empty micro-op is not kept in
+the port registers, so it costs the micro-ops behind it no cycle.
 
 DTLB port
 ---------
@@ -112,7 +113,7 @@ DTLB port
 port                    dir   bits   meaning
 ======================= ===== ====== =============================================
 ``tlb_req_valid``       out   1      a translation request for one micro-op
-``tlb_req_mask``        out   16     slots to translate; slot s in bit s
+``tlb_req_mask``        out   16     slots to translate, exactly the active slots (at width 3, both slots of an active element); slot s in bit s
 ``tlb_req_vpn``         out   576    16 VPNs; slot s in bits 36s+35:36s
 ``tlb_resp_ppn``        in    512    16 PPNs; slot s in bits 32s+31:32s
 ======================= ===== ====== =============================================

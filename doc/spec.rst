@@ -24,8 +24,9 @@ accepted on the ``seq_`` pins.
 ====== ================== ====================================================
 cycle  unit               work
 ====== ================== ====================================================
-C0     ``ssu_seq_port``   taken into the port registers at the accepting edge
-C1     ``ssu_agu``        addresses, width rules, alignment check, byte masks,
+C0     ``ssu_seq_port``   alignment check on the pins, taken into the port
+                          registers at the accepting edge
+C1     ``ssu_agu``        addresses, width rules, byte masks,
                           virtual same-line compares, line count L, then the
                           credit and spacing check
 C2     DTLB               request on the ``tlb_req_`` pins for one cycle
@@ -42,8 +43,8 @@ before it is added to the base, modulo 2^48. For example, base
 0x0000_1000_0000 with 4-byte elements and index 0xFFFF_FFFF gives
 0x0000_0FFF_FFFC. At width 3, slot 2k+1 takes slot 2k's address plus 4 and
 element k's mask bit. A micro-op with an active misaligned element is dropped
-at C1 and raises ``err_drop_inc``. Like a micro-op with no active element, it
-sends no request and is never in flight.
+at acceptance and raises ``err_drop_inc``. Like a micro-op with no active
+element, it sends no request and is never in flight.
 
 C1 is the only place where a micro-op waits, because the DTLB has no ready and
 nothing may wait once a request has left. It has two places, the ``seq_`` port
@@ -78,9 +79,10 @@ conflict and merge stages for max(L, P) cycles, so at 8 even a one-line
 micro-op takes two. Every value in the range must work, and the trial
 synthesis chooses one.
 
-Each merge cycle takes the lowest live slot whose line has not been offered,
-gathers every live slot on that line, and routes their bytes through the
-16-source byte crossbar into one line and mask. The actual lines go first.
+Each merge cycle takes the lowest active slot whose line has not been offered
+(one whose bytes a higher slot killed counts too), gathers every active slot
+on that line, and routes their surviving bytes through the 16-source byte
+crossbar into one line and mask. The actual lines go first.
 In each remaining counted cycle the stage idles and returns a synonym credit.
 
 Write buffer
