@@ -344,7 +344,7 @@ port                    dir   meaning
 ``wr_select_wir``       in    1 selects the WIR, 0 the data register of the instruction
 ``wr_shift``            in    shift the selected register
 ``wr_capture``          in    capture into the selected register
-``wr_update``           in    update the WIR from its shift stage
+``wr_update``           in    update the WIR from its shift stage while ``wr_select_wir`` is high
 ``wr_si``               in    serial input
 ``wr_so``               out   serial output
 ``scan_en``             in    scan enable of the parallel chains
@@ -415,21 +415,21 @@ of the current instruction, and ``wr_shift`` shifts it.
   cell loads the value that the core would load into it. Under ``WS_EXTEST``
   output pins show their cells, the four control outputs included, but the
   control outputs show theirs only while ``rst_n`` is high, because their
-  output AND also takes the synchronized ``rst_n``. Under
-  ``WS_INTEST`` input cells drive the core, and the core's other registers
-  are clocked by ``wrck``.
+  output AND also takes the synchronized ``rst_n``. ``probe_replay`` passes
+  the same AND. Under ``WS_INTEST`` input cells drive the core, and the
+  core's other registers are clocked by ``wrck``.
 
 Memory BIST. The BIST runs on ``clk`` at full speed. Loading ``WS_MBIST_RUN``
 clears the status and starts a march over all 13 macros at once, through both
 ports, with masked writes. Each macro's done bit rises when its march is over,
-and its pass bit with it when no read miscompared. The march takes under
-2,000 ``clk`` cycles. Loading ``WS_MBIST_RUN`` while it is already the
-instruction starts nothing and leaves the status as it was, so a new run
-needs another instruction loaded in between. Loading another instruction
-before done is set aborts the march, and the done bits stay clear until the
-next start. The functional logic is held in reset and isolated for
-the whole instruction, so the write buffer is discarded, and after the
-instruction ends the core restarts as after ``rst_n``.
+and its pass bit with it when no read miscompared. The march takes under 2,000
+``clk`` cycles. Loading ``WS_MBIST_RUN`` while it is already the instruction
+starts nothing and leaves the status as it was, so a new run needs another
+instruction loaded in between. Loading another instruction before done is set
+aborts the march, and the done bits stay clear until the next start. A pass
+bit is valid only with its done bit set. The functional logic is held in reset
+and isolated for the whole instruction, so the write buffer is discarded, and
+after the instruction ends the core restarts as after ``rst_n``.
 
 Parallel scan. Under ``WP_INTEST``, ``scan_en`` high shifts the 32 chains
 from ``scan_in`` to ``scan_out`` on ``clk`` (with ``ring_clk`` pulsed with it

@@ -298,11 +298,11 @@ out of reset. Under ``WS_MBIST_RUN`` or ``WS_ISOLATE`` it lets the core out
 through its synchronizer as after ``rst_n``, and under ``WP_INTEST`` it only
 ends the isolation.
 
-The four control outputs leave their registers through an AND with
-``port_enable``, which falls as soon as the ``rst_n`` pin falls or the wrapper
-isolates, with or without a clock, so no transfer is taken from that moment.
-Note that under ``WS_EXTEST`` they show their cells only while ``rst_n`` is
-high.
+The four control outputs and ``probe_replay`` leave their registers through an
+AND with ``port_enable``, which falls as soon as the ``rst_n`` pin falls or
+the wrapper isolates, with or without a clock, so no transfer is taken from
+that moment. Note that under ``WS_EXTEST`` they show their cells only while
+``rst_n`` is high.
 
 Crossings use four-phase request and acknowledge handshakes. A reset drops
 the request of its own side but never touches an acknowledge or the data. The
@@ -753,6 +753,7 @@ signal                     meaning
                            released through a synchronizer), while the wrapper
                            isolates, and while ``core_reset`` is high outside
                            ``WS_EXTEST``; ANDed onto the four control outputs
+                           and ``probe_replay``
 ========================== =========================================================
 
 Boundary register
