@@ -217,8 +217,8 @@ the functional ports get 40% of the period of the clock that moves them
 Two ports need care. ``l1_ready`` enables the 615 ``l1_`` output registers
 in the same cycle through a buffer tree, so it is the heaviest input. The
 four control outputs (``seq_ready``, ``tlb_req_valid``, ``l1_valid`` and
-``probe_answer_valid``) leave through an AND with the port enable, which
-makes ``rst_n`` to those outputs a combinational path.
+``probe_answer_valid``) and ``probe_replay`` leave through an AND with the
+port enable, which makes ``rst_n`` to those outputs a combinational path.
 
 Power grid and bumps
 --------------------

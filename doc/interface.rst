@@ -44,7 +44,7 @@ age 63, which makes N = 63. A probe of age 130 to the store's bytes then has
 distance -67, while the store's distance is 63, so the store is older and the
 probe replays.
 
-The ages that enter N at one edge must lie within 127 of each other and of N.
+N and the ages that enter at one edge must lie on an arc of at most 127.
 Beyond that the unit can take the wrong age as the newest, and a store that
 is not yet old can wrap around and look younger than it is.
 
@@ -103,7 +103,8 @@ the L1 taking a line every cycle and no configuration or reset activity, the
 unit accepts a micro-op in every cycle. A micro-op of L lines delays the
 micro-ops behind it by L - 1 cycles in all, when the write buffer has room.
 Because ``seq_ready`` is decided a cycle ahead, up to two more micro-ops may be
-accepted before the delay shows.
+accepted before the delay shows. A dropped or empty micro-op is not kept in
+the port registers, so it costs the micro-ops behind it no cycle.
 
 DTLB port
 ---------
@@ -112,7 +113,7 @@ DTLB port
 port                    dir   bits   meaning
 ======================= ===== ====== =============================================
 ``tlb_req_valid``       out   1      a translation request for one micro-op
-``tlb_req_mask``        out   16     slots to translate; slot s in bit s
+``tlb_req_mask``        out   16     slots to translate, exactly the active slots (at width 3, both slots of an active element); slot s in bit s
 ``tlb_req_vpn``         out   576    16 VPNs; slot s in bits 36s+35:36s
 ``tlb_resp_ppn``        in    512    16 PPNs; slot s in bits 32s+31:32s
 ======================= ===== ====== =============================================
@@ -161,17 +162,18 @@ reach the L1 in age order.
 When lines are sent. An entry waits from the cycle after its line is written
 until the drain picks it, and a picked entry is always sent. The drain picks
 the oldest waiting entry at an edge where at least ``drain_threshold``
-entries wait. Picked entries that the L1 has not yet taken (up to three, in
-the read stage, the line buffer and the ``l1_`` registers) no longer count,
-so at threshold 2 a lone second entry waits even while the first one is
-still offered. Entries are also picked regardless of the threshold:
+entries wait. Picked entries that the L1 has not yet taken (up to four: one
+waiting for its read, and one each in the macro outputs, the line buffer and
+the ``l1_`` registers) no longer count, so at threshold 2 a lone second entry
+waits even while the first one is still offered. Entries are also picked
+regardless of the threshold:
 
 * while fewer than 8 entries are free, or a micro-op waits for free entries;
-* once a probe has found an older store in the buffer, until that entry has
-  been sent;
+* once a probe compared after the cycle of the line's write has found an
+  older store in the buffer, until that entry has been picked;
 * once 16 cycles have passed without a write into the buffer, until it is
   empty (the idle drain);
-* while any entry is old.
+* while any entry that the drain has not picked is old.
 
 An entry is reserved for each counted line of a micro-op at its DTLB request,
 and it is free again in the cycle after the L1 takes its line, or at once
@@ -294,27 +296,31 @@ synchronizer in its own domain. Each may be asserted alone, at any time.
 ``probe_answer_valid`` go low as soon as ``rst_n`` falls, with or without a
 running ``clk``, and no transfer happens on any port from then on. Buffered
 lines, micro-ops in flight, outstanding probes and the error counters are
-discarded. After ``rst_n`` rises, the core fetches the ring's current
+discarded. A core reset clears N, and the first age to enter after it
+becomes N. After ``rst_n`` rises, the core fetches the ring's current
 configuration, and ``seq_ready`` rises once it has it, within 64 ``clk``
 cycles plus 16 ``ring_clk`` cycles, provided the ring is out of reset. The
-first micro-op may then be offered in the first cycle of ``seq_ready``. A
-configuration update under way when ``rst_n`` falls is still completed on
-the ring side, and the fetch then brings the node's configuration, so the
-core always ends with it.
+first micro-op may then be offered in the first cycle of ``seq_ready``.
+Probes sampled from the fifth ``clk`` edge after ``rst_n`` rises are answered
+and count towards N. Earlier ones are ignored. A configuration update under
+way when ``rst_n`` falls is still completed on the ring side, and the fetch
+then brings the node's configuration, so the core always ends with it.
 
 ``ring_rst_n``. The ring register and the node's configuration return to their
 reset values, and the node sends that configuration to the core as one update,
 once ``ring_rst_n`` has risen again. The core keeps running with its previous
-configuration until then. An update that was under way when ``ring_rst_n``
-fell may or may not be applied before the defaults. It is applied whole if at
-all, and the defaults always follow as one update. The error counters in the
-core are kept, but the node's copy of them is cleared, so a capture within 16
-``ring_clk`` cycles after ``ring_rst_n`` rises may read zero counts. The node
-takes a new copy only from a snapshot that the core has acknowledged, so
-after a ring reset the counts read zero until the core clock has run long
-enough to answer one. With ``clk`` stopped (while ``rst_n`` is held low, for
-example) every capture after a ring reset reads zero counts, never the counts
-from before the reset. The bound of 16 cycles holds while ``clk`` runs.
+configuration until then. The first ring operation may be sampled at the third
+``ring_clk`` edge after ``ring_rst_n`` rises. An update that was under way
+when ``ring_rst_n`` fell may or may not be applied before the defaults. It is
+applied whole if at all, and the defaults always follow as one update. The
+error counters in the core are kept, but the node's copy of them is cleared,
+so a capture within 16 ``ring_clk`` cycles after ``ring_rst_n`` rises may read
+zero counts. The node takes a new copy only from a snapshot that the core has
+acknowledged, so after a ring reset the counts read zero until the core clock
+has run long enough to answer one. With ``clk`` stopped (while ``rst_n`` is
+held low, for example) every capture after a ring reset reads zero counts,
+never the counts from before the reset. The bound of 16 cycles holds while
+``clk`` runs.
 
 ``wrstn``. The wrapper's registers return to their reset values, so the
 instruction becomes ``WS_BYPASS`` and the core clock is taken from ``clk``
@@ -346,7 +352,7 @@ port                    dir   meaning
 ``wr_select_wir``       in    1 selects the WIR, 0 the data register of the instruction
 ``wr_shift``            in    shift the selected register
 ``wr_capture``          in    capture into the selected register
-``wr_update``           in    update the WIR from its shift stage
+``wr_update``           in    update the WIR from its shift stage while ``wr_select_wir`` is high
 ``wr_si``               in    serial input
 ``wr_so``               out   serial output
 ``scan_en``             in    scan enable of the parallel chains
@@ -417,21 +423,21 @@ of the current instruction, and ``wr_shift`` shifts it.
   cell loads the value that the core would load into it. Under ``WS_EXTEST``
   output pins show their cells, the four control outputs included, but the
   control outputs show theirs only while ``rst_n`` is high, because their
-  output AND also takes the synchronized ``rst_n``. Under
-  ``WS_INTEST`` input cells drive the core, and the core's other registers
-  are clocked by ``wrck``.
+  output AND also takes the synchronized ``rst_n``. ``probe_replay`` passes
+  the same AND. Under ``WS_INTEST`` input cells drive the core, and the
+  core's other registers are clocked by ``wrck``.
 
 Memory BIST. The BIST runs on ``clk`` at full speed. Loading ``WS_MBIST_RUN``
 clears the status and starts a march over all 13 macros at once, through both
 ports, with masked writes. Each macro's done bit rises when its march is over,
-and its pass bit with it when no read miscompared. The march takes under
-2,000 ``clk`` cycles. Loading ``WS_MBIST_RUN`` while it is already the
-instruction starts nothing and leaves the status as it was, so a new run
-needs another instruction loaded in between. Loading another instruction
-before done is set aborts the march, and the done bits stay clear until the
-next start. The functional logic is held in reset and isolated for
-the whole instruction, so the write buffer is discarded, and after the
-instruction ends the core restarts as after ``rst_n``.
+and its pass bit with it when no read miscompared. The march takes under 2,000
+``clk`` cycles. Loading ``WS_MBIST_RUN`` while it is already the instruction
+starts nothing and leaves the status as it was, so a new run needs another
+instruction loaded in between. Loading another instruction before done is set
+aborts the march, and the done bits stay clear until the next start. A pass
+bit is valid only with its done bit set. The functional logic is held in reset
+and isolated for the whole instruction, so the write buffer is discarded, and
+after the instruction ends the core restarts as after ``rst_n``.
 
 Parallel scan. Under ``WP_INTEST``, ``scan_en`` high shifts the 32 chains
 from ``scan_in`` to ``scan_out`` on ``clk`` (with ``ring_clk`` pulsed with it

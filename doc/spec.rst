@@ -24,8 +24,9 @@ accepted on the ``seq_`` pins.
 ====== ================== ====================================================
 cycle  unit               work
 ====== ================== ====================================================
-C0     ``ssu_seq_port``   taken into the port registers at the accepting edge
-C1     ``ssu_agu``        addresses, width rules, alignment check, byte masks,
+C0     ``ssu_seq_port``   alignment check on the pins, taken into the port
+                          registers at the accepting edge
+C1     ``ssu_agu``        addresses, width rules, byte masks,
                           virtual same-line compares, line count L, then the
                           credit and spacing check
 C2     DTLB               request on the ``tlb_req_`` pins for one cycle
@@ -42,8 +43,8 @@ before it is added to the base, modulo 2^48. For example, base
 0x0000_1000_0000 with 4-byte elements and index 0xFFFF_FFFF gives
 0x0000_0FFF_FFFC. At width 3, slot 2k+1 takes slot 2k's address plus 4 and
 element k's mask bit. A micro-op with an active misaligned element is dropped
-at C1 and raises ``err_drop_inc``. Like a micro-op with no active element, it
-sends no request and is never in flight.
+at acceptance and raises ``err_drop_inc``. Like a micro-op with no active
+element, it sends no request and is never in flight.
 
 C1 is the only place where a micro-op waits, because the DTLB has no ready and
 nothing may wait once a request has left. It has two places, the ``seq_`` port
@@ -78,9 +79,10 @@ conflict and merge stages for max(L, P) cycles, so at 8 even a one-line
 micro-op takes two. Every value in the range must work, and the trial
 synthesis chooses one.
 
-Each merge cycle takes the lowest live slot whose line has not been offered,
-gathers every live slot on that line, and routes their bytes through the
-16-source byte crossbar into one line and mask. The actual lines go first.
+Each merge cycle takes the lowest active slot whose line has not been offered
+(one whose bytes a higher slot killed counts too), gathers every active slot
+on that line, and routes their surviving bytes through the 16-source byte
+crossbar into one line and mask. The actual lines go first.
 In each remaining counted cycle the stage idles and returns a synonym credit.
 
 Write buffer
@@ -160,8 +162,10 @@ buffer while those still wait for the L1. Data bytes outside the mask are
 driven as zero. ``l1_ready`` from its pin enables the ``l1_`` port registers
 in the same cycle (its own port register serves the wrapper only). With the
 line read ahead, the drain sends a line every cycle and never loses or
-repeats one when ``l1_ready`` drops. An entry is freed, and its credit
-returned, at the edge where the L1 takes its line.
+repeats one when ``l1_ready`` drops. While the L1 holds off, up to four
+picked entries wait for it: one for its read, and one each in the macro
+outputs, the line buffer and the ``l1_`` registers. An entry is freed, and
+its credit returned, at the edge where the L1 takes its line.
 
 The drain picks while at least ``drain_threshold`` valid entries are not yet
 picked, so the buffer settles at the threshold less one, and a picked entry
@@ -169,10 +173,11 @@ is always sent. It also picks regardless of the threshold:
 
 * while fewer than 8 credits are free, or a micro-op waits at C1 for credits
   (both ``credit_wait``);
-* after a probe finds an older store in an entry, until that entry is sent;
+* after a probe finds an older store in an entry, until that entry has been
+  picked;
 * once 16 cycles have passed without a write into the buffer, until the
   buffer is empty (the idle drain);
-* while any entry is old.
+* while any entry that the drain has not picked is old.
 
 These keep every wait finite. With threshold 20, 18 entries and a 16-line
 micro-op waiting, nothing would otherwise move again, and with threshold 8
@@ -193,7 +198,7 @@ The idle drain counts the cycles since the last write into the buffer. The
 count is cleared at every write and by a core reset, and stops at 64. The
 drain is forced while it stands at 16 or more, and from then on a flush
 register keeps it forced until no entry is left unpicked and the read stage,
-the line buffer and the ``l1_`` registers are empty. A write that arrives
+the macro outputs, the line buffer and the ``l1_`` registers are empty. A write that arrives
 while the flush runs restarts the count but does not stop the flush, so the
 new line leaves with the rest. The one exception is a line written in the
 cycle in which the flush finds the buffer empty, since the empty test does
@@ -305,11 +310,11 @@ out of reset. Under ``WS_MBIST_RUN`` or ``WS_ISOLATE`` it lets the core out
 through its synchronizer as after ``rst_n``, and under ``WP_INTEST`` it only
 ends the isolation.
 
-The four control outputs leave their registers through an AND with
-``port_enable``, which falls as soon as the ``rst_n`` pin falls or the wrapper
-isolates, with or without a clock, so no transfer is taken from that moment.
-Note that under ``WS_EXTEST`` they show their cells only while ``rst_n`` is
-high.
+The four control outputs and ``probe_replay`` leave their registers through an
+AND with ``port_enable``, which falls as soon as the ``rst_n`` pin falls or
+the wrapper isolates, with or without a clock, so no transfer is taken from
+that moment. Note that under ``WS_EXTEST`` they show their cells only while
+``rst_n`` is high.
 
 Crossings use four-phase request and acknowledge handshakes. A reset drops
 the request of its own side but never touches an acknowledge or the data. The
@@ -760,6 +765,7 @@ signal                     meaning
                            released through a synchronizer), while the wrapper
                            isolates, and while ``core_reset`` is high outside
                            ``WS_EXTEST``; ANDed onto the four control outputs
+                           and ``probe_replay``
 ========================== =========================================================
 
 Boundary register

@@ -159,9 +159,9 @@ A pattern under ``WS_EXTEST`` goes as follows.
 Each pattern takes 2936 cycles (58.7 us). Note that the port registers are
 the cells themselves and have no separate update stage, so the output pins
 follow their cells during the shift. The neighbours must ignore the outputs
-until the shift is over. The four control outputs show their cells only
-while ``rst_n`` is high, because the output AND also takes the synchronized
-``rst_n``.
+until the shift is over. The four control outputs and ``probe_replay`` show
+their cells only while ``rst_n`` is high, because the output AND also takes
+the synchronized ``rst_n``.
 
 Under ``WS_INTEST`` the input cells drive the core and a capture loads the
 output cells from the core. Every other core register is clocked by every
@@ -424,7 +424,7 @@ bits   field          meaning
 
 Every macro passing reads 0x3FFFFFF. The instruction must stay loaded until
 done is set. Loading another instruction earlier stops the march and
-leaves done clear. Loading ``WS_MBIST_RUN`` while it is already the
+leaves done clear. A pass bit is valid only with its done bit set. Loading ``WS_MBIST_RUN`` while it is already the
 instruction does not start a new march, so a second run needs another
 instruction in between. ``WS_MBIST_STATUS`` reads the same status later
 without holding the core, and the status is kept until ``wrstn`` or the
