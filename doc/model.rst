@@ -151,6 +151,10 @@ What the models leave out
   threshold counts them with every other allocated entry, and a probe hit or
   an old entry keeps the drain on until the L1 takes that entry. The design
   counts and forces only entries that the drain has not picked.
+* The credit reserve. The model picks for credits only while a micro-op
+  waits for them, and the design also picks while fewer than 8 credits are
+  free. At threshold 1 the model picks whenever an entry waits, which covers
+  every pick that the reserve adds.
 * Resets, the wrapper and the BIST in the pipeline model, and the error
   counter snapshot in the message model.
 * The relaxed-mode case below needs four entries and is argued by hand.
