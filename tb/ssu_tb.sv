@@ -2373,9 +2373,11 @@ module ssu_tb;
         if (value.err_dropped !== 16'd0 || value.err_old !== 16'd0)
           fail($sformatf("counters changed by a ring write: 0x%010h", value));
       end
-      // a threshold above 32 acts as 32
+      // A threshold above 32 acts as 32. The drain also picks while fewer
+      // than 8 entries are free, so 24 entries are the most that can wait
+      // below it with the L1 ready.
       ring_write(6'd40, 1, 0);
-      observe_fill(31, 0, "with threshold 40");
+      observe_fill(24, 0, "with threshold 40");
       observe_fill(32, 1, "with threshold 40");
       ring_write(RESET_THRESHOLD, 1, 0);
 
