@@ -536,11 +536,14 @@ module ssu_tb;
   longint accept_first_edge = -1;
   longint accept_last_edge = -1;
   int accept_last_serial = 0;
-  int oneline_lowest = -1;
   longint accept_wait_max = 0;
   int dropped_expected = 0;
   real drop_times [$];
   bit [37:0] recent_lines [$];
+
+  // Lowest one-line rate. It is kept here because the simulator read a local
+  // of test_oneline back at its initial value after the loops.
+  int oneline_lowest = -1;
 
   // DTLB model
   bit tlb_pipe_valid [2];
@@ -853,8 +856,9 @@ module ssu_tb;
   // and max(L', P) after the previous request, once its L credits are free.
   // Free credits are bounded from below by the 32 of an empty unit, less the
   // lines of the requests sent, plus the lines the L1 has taken. Merges and
-  // synonyms only add to them. A credit comes back through registers, so a
-  // line taken at edge e is counted only for requests from cycle e+4.
+  // synonyms only add to them. A line taken at edge e is counted only for
+  // requests from cycle e+4, a margin over its credit's return in the cycle
+  // after the edge.
   function automatic void check_spacing(micro_op op, longint accepted, longint at_edge);
     int lines;
     int free_bound;
@@ -2294,11 +2298,11 @@ module ssu_tb;
     endtask
 
     // Ten entries of ages a to a+9 wait with the L1 held off. A probe of age
-    // a+100 to another line turns them old together at `delay` + 2 cycles
-    // from the start, and a clear_errors update goes out at a ring edge
-    // about 35 cycles after it. The read of err_old that follows also
-    // shifts in `next_value`. Returns the edge at which they turned old
-    // less the first clk edge after the update.
+    // a+100 to another line turns them old together at edge start+delay+2,
+    // and the clear_errors update already shifted in is sampled at a ring
+    // edge 32 to 41 cycles after the start. The read of err_old that follows
+    // also shifts in `next_value`. Returns the edge at which the entries
+    // turned old less the first clk edge after the update.
     task old_at_clear(int delay, ring_register_t next_value, output int offset, output int count);
       ring_register_t value;
       real capture_ns;
@@ -2727,12 +2731,12 @@ module ssu_tb;
       spacing_check = 1;
     endtask
 
-    // At threshold 32 with the L1 ready, `held` one-line micro-ops wait in
-    // the buffer and keep their credits. Then `ahead` one-line micro-ops, B
-    // and a one-line C follow back to back. B's lines fit in the credits
-    // left and its elements need not. Each request must leave in the cycle
-    // that its acceptance and the request before it give, as long as the
-    // lines sent so far fit in 32 credits.
+    // At threshold 32 with the L1 ready, `held` one-line micro-ops fill the
+    // buffer, and `ahead` one-line micro-ops, B and a one-line C follow back
+    // to back. At least 32 credits less the lines requested before are
+    // free, which B's lines fit and its elements need not. Each request
+    // must leave in the cycle that its acceptance and the request before it
+    // give, as long as the lines requested so far fit in 32 credits.
     task spacing_case(int held, int ahead, int width, int lines, int elements);
       micro_op op;
       bit [47:0] region;
