@@ -727,10 +727,13 @@ and out, BIST of under 2,000 ``clk`` cycles and a status read) takes about
 Figures printed by the testbench
 --------------------------------
 
-``FIGURE oneline_rate_pct`` comes from ``test=oneline``, where one-line
-micro-ops with 16 active slots are offered back to back. It is 100 times the
-micro-ops accepted less one, over the cycles from the first acceptance to the
-last, and must be at least 100. ``FIGURE probe_answer_cycles`` is the worst
+``FIGURE oneline_rate_pct`` comes from ``test=oneline``. At every threshold
+from 0 to 32 in both ordering modes, it offers 120 one-line micro-ops back to
+back, each to a line of its own, with the L1 always ready, once with one
+active slot and once with 16 active slots on the line. A stream's rate is 100
+times the micro-ops accepted less one, over the cycles from the first
+acceptance to the last. The figure is the lowest of the 132 rates and must be
+at least 100. ``FIGURE probe_answer_cycles`` is the worst
 probe-to-answer latency seen, at most 4, and every run that sends probes
 prints it. ``FIGURE wrapper_cycles`` comes from ``test=wrapper`` and counts
 the WRCK cycles of the wrapper sequence, which must stay under 20,000. The
