@@ -10,8 +10,11 @@ to C5 come from a reading of the first signed-off layout as a hand-off to the
 chip, after RTL freeze, and row C6 from a reading of release 1.0's drop
 figure against the chip's freedom to place the block on the bump array. Rows
 E1 to E5 come from a review of the release 1.3 change (the idle drain from
-16 cycles) by a reviewer who saw only the specification and the patch. Each
-change they caused names its row. Every fix is
+16 cycles) by a reviewer who saw only the specification and the patch, and
+rows F1 to F3 from a review of the release 1.4 RTL change (the request
+decision on the line count, the credit reserve and the ``err_old`` count) by
+a reviewer who saw only the requirements, the specification and the RTL
+change. Each change they caused names its row. Every fix is
 carried in the design specification, and no requirement was relaxed.
 
 .. list-table::
@@ -311,6 +314,37 @@ carried in the design specification, and no requirement was relaxed.
      - The interface gives n+7 and n+27 for ``MATRIX_SLOTS`` at 16, the built
        value.
      - ``test=ordering`` at 16 slots; 8 slots is not built
+   * - F1
+     - Threshold 32, 24 one-line micro-ops buffered and a 25th requested in
+       cycle 638, leaving 7 entries free. The reserve picks at edges 639 to
+       642, and the L1 takes the first picked line at edge 642. The
+       interface counted that entry free in cycle 643, so no rule allowed
+       the pick at edge 643, which the RTL makes.
+     - minor
+     - The interface states the rule as built: the drain picks at edge e
+       when fewer than 8 entries were free in cycle e-1.
+     - ``test=oneline`` (the reserve's rate at every threshold) and
+       ``test=ring`` (24 entries wait at threshold 40, 32 start the
+       drain); the exact pick edge is not tested
+   * - F2
+     - Threshold 32, a micro-op of 16 synonym pages that counts 16 lines and
+       writes one, twice. The interface freed an entry only when the L1
+       took its line or the line merged, so the second request would
+       reserve all 32 entries and a third could never go. The RTL returns
+       the extra entries one a cycle.
+     - moderate
+     - The interface gives the cycles in which a micro-op's unwritten
+       counted lines are free again.
+     - ``test=multiline`` (synonym groups of 4 to 15 lines) and
+       ``test=random`` (no hang, every line checked); the free cycles are
+       not checked at the ports
+   * - F3
+     - The comment on the request decision called it the longest path. At
+       placement the VPN adds into ``tlb_req_vpn`` were worse by 9 ps.
+     - minor
+     - The comment gives the path's place after routing, where sign-off's
+       worst path is the decision into ``seq_ready``.
+     - sign-off ``slack`` on the routed 1.4 layout
 
 The covered-by column names where each case is tested. Whether each test
 passes is recorded in the runs and the README, not here. Pipeline and protocol

@@ -100,7 +100,8 @@ virtual line addresses (VPN and address bits 11:6). Two virtual pages that map
 to one physical page (synonyms) are counted as two lines, and the merge stage
 then idles for the extra cycle. With one-line micro-ops offered back to back,
 the L1 taking a line every cycle and no configuration or reset activity, the
-unit accepts a micro-op in every cycle. A micro-op of L lines delays the
+unit accepts a micro-op in every cycle (every second cycle with
+``MATRIX_SLOTS`` below 16). A micro-op of L lines delays the
 micro-ops behind it by L - 1 cycles in all, when the write buffer has room.
 Because ``seq_ready`` is decided a cycle ahead, up to two more micro-ops may be
 accepted before the delay shows. A dropped or empty micro-op is not kept in
@@ -175,12 +176,16 @@ regardless of the threshold:
   empty (the idle drain);
 * while any entry that the drain has not picked is old.
 
-An entry is reserved for each counted line of a micro-op at its DTLB request,
-and it is free again in the cycle after the L1 takes its line, or at once
-when the line merges into another entry. Keeping 8 entries free lets a stream
-of one-line micro-ops run at one a cycle at every threshold while the L1
-takes a line every cycle. So more than 24 entries wait only while the L1
-holds lines back.
+An entry is reserved for each counted line of a micro-op in the cycle of its
+DTLB request. It is free again in the cycle after the L1 takes its line, or
+in the cycle after its write when the line merges into another entry. The
+counted lines that a micro-op does not write (synonyms) are free again one a
+cycle after its written lines: for a request in cycle r that writes A of its
+L counted lines, in cycles r+5+A to r+4+L with ``MATRIX_SLOTS`` at 16. The
+drain picks at edge e when fewer than 8 entries were free in cycle e-1. This
+keeps one-line micro-ops at the rate given under Throughput at every
+threshold while the L1 takes a line every cycle, and more than 24 entries
+wait only while the L1 holds lines back.
 
 Idle drain. When the last write into the buffer is at edge w and the
 threshold has not picked the waiting entries, the oldest of them is picked at

@@ -440,25 +440,21 @@ Signals use M1 to M7, and M8 and M9 carry only power.
 
 The RTL is frozen. From then on an RTL change needs a reason from a report, a
 review or a failing test, and the outline stays as it is unless the change no
-longer fits it. The one change since freeze is the falling-edge ``wr_so``
-register (design review row C2), which gives a netlist of 66,477 cells and
-11,872 registers, against 66,496 and 11,871 at freeze.
+longer fits it. The changes since freeze are the falling-edge ``wr_so``
+register (design review row C2), the idle drain from 16 cycles (release 1.3,
+rows E1 to E5), and in release 1.4 the request decision on the line count,
+the credit reserve and the ``err_old`` count (`Pipeline`_, `Drain`_, `Ages
+and probes`_, rows F1 onwards). Synthesis of the 1.4 RTL gives 66,395 cells
+and 11,859 registers.
 
-After release 1.2 the base layers are taped out, and a change is made in
-metal from the spares already placed. ``rtl/``, ``tb/`` and the flow's
-stage scripts stay as released in 1.2, so that make still rebuilds the 1.2
-database. The RTL and test change is a patch in ``eco/``, which make applies
-to a copy under ``build/ssu_eco/src``. The change itself is a stage script
-on the routed 1.2 database (``flow/scripts/eco.tcl``), and it has its own
-sign-off configuration (``signoff/ssu_eco.toml``) with the same limits, a
-``[frozen]`` table that keeps the base layers, the clock tree, the pins and
-the outline, and its own goals: no cell added, removed, resized or moved,
-and no more rerouted nets than the change needs. Release 1.3, the idle
-drain from 16 cycles (`Drain`_), is the first such change. Its patch is one
-combinational term in ``ssu_drain`` with no register, so no spare flop is
-used and the chains keep their 367 and 368 flops. The integration notes,
-section Metal-only changes, give the spares that it took and the nets that
-it rewired.
+Release 1.3 was made in metal from the spares of the 1.2 base layers, with
+its RTL and test change as a patch in ``eco/`` and a stage on the routed 1.2
+database (``flow/scripts/eco.tcl``, ``flow/eco.mk``,
+``signoff/ssu_eco.toml``). Release 1.4 moves the block's longest path, the
+request decision after the line count, which spare gates far from it could
+not build at 800 MHz, so it is laid out anew from the RTL with the same
+outline, pins, grid, spare lattice and flow. The metal-only change's files
+stay in the tree outside the build, and they run at the 1.3 release commit.
 
 The 2935 functional pins lie on the south edge, the interfaces running west
 to east as sequencer, DTLB, L1 and probes. Inside an interface the pins are
