@@ -342,8 +342,9 @@ carried in the design specification, and no requirement was relaxed.
      - The comment on the request decision called it the longest path. At
        placement the VPN adds into ``tlb_req_vpn`` were worse by 9 ps.
      - minor
-     - The comment gives the path's place after routing, where sign-off's
-       worst path is the decision into ``seq_ready``.
+     - None in the RTL. After routing the decision into ``seq_ready`` is
+       sign-off's worst setup path (+48.8 ps at SS), as the comment says,
+       and the specification says so only of the routed block.
      - sign-off ``slack`` on the routed 1.4 layout
 
 The covered-by column names where each case is tested. Whether each test

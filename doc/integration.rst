@@ -11,23 +11,19 @@ connect, time and power the block. Test access is described in the test
 integration notes, and the ports themselves in the interface specification.
 
 Unless a figure names another source, it is read from the final database of
-release 1.3 (``build/ssu_eco/final``, with the parasitics extracted by the
-final stage). Release 1.3 is a metal-only change on release 1.2, so cells,
-pins, grid and fill are those of 1.2 (``build/ssu/final``).
+release 1.4 (``build/ssu/final``, with the parasitics extracted by the final
+stage).
 
 Revisions and views
 -------------------
 
-The views under ``handoff/`` belong to release 1.3, the released revision:
-the LEF, Liberty at SS, TT and FF, an SDC for each mode and the spare list.
-The LEF and the SDCs are the same as 1.2's, and the Liberty tables differ
-from 1.2's by 0.01 ps at most. ``make handoff`` builds release 1.2 from
-``rtl/`` under ``build/ssu/final`` (DEF, GDS, netlist, SPEF and the views),
-and ``make eco-handoff`` builds release 1.3 on that database under
-``build/ssu_eco/final``, with ``build/ssu_eco/handoff`` for the copies that
-``make handoff-views`` commits. The RTL of 1.3 is ``rtl/`` with the patches
-of ``eco/`` applied, which ``make eco-source`` writes to
-``build/ssu_eco/src``.
+The views under ``handoff/`` belong to release 1.4: the LEF, Liberty at SS,
+TT and FF, an SDC for each mode and the spare list. ``make handoff`` builds
+them from ``rtl/`` under ``build/ssu/final`` (DEF, GDS, netlist, SPEF and the
+views), and ``make handoff-views`` commits the copies. Release 1.4 is laid
+out anew. Its outline, pins, pin order, grid and spare lattice are those of
+release 1.2, and its cells and wires are not, so a chip that holds the 1.2
+or 1.3 layout takes the 1.4 views whole.
 
 Outline
 -------
@@ -130,14 +126,14 @@ carry.
 =========== ====================== ======================= =====================
 corner      mean at port registers spread from the mean    register file clocks
 =========== ====================== ======================= =====================
-SS          318.6 ps               12.8 ps at most         52.2 to 64.0 ps ahead
-FF          197.5 ps               8.3 ps at most          37.4 to 49.7 ps ahead
+SS          331.9 ps               20.7 ps at most         66.7 to 77.3 ps ahead
+FF          202.9 ps               12.8 ps at most         42.7 to 53.4 ps ahead
 =========== ====================== ======================= =====================
 
 These are the arrivals of ``clk`` at the 2,935 port registers of the final
 database in the functional mode, with the extracted parasitics, as the final
 stage reports them (``build/ssu/reports/11_final_skew.rpt``). The 26 register
-file clock pins are hung ahead of the mean of all 11,686 registers on ``clk``
+file clock pins are hung ahead of the mean of all 11,807 registers on ``clk``
 on purpose, to meet their hold time without a buffer on each input. Their
 lead is an estimate, since the load of those pins comes from the macro's
 typical view.
@@ -268,40 +264,40 @@ The drop was computed at every alignment of the array over one period, at
 5 um steps in x and y with both rail assignments and at 1 um steps near the
 worst (``make ir-sweep``, 317 alignments, ``runs/ir_alignment.tsv``). The
 analysis runs on the routed database with each cell's power from sign-off's
-power run on the densest workload (42.44 mW at the typical corner, with
+power run on the densest workload (42.46 mW at the typical corner, with
 1.2 mW on each macro). An alignment is named by the position of one site
 from the die's lower-left corner, and by whether VDD takes the sites whose
 column and row from it add up to an even or an odd number. The worse rail's
 drop on the grid analysis, from ``runs/ir_alignment_map.txt`` (``make
-ir-sweep`` on release 1.2's layout with the power map of its record run):
+ir-sweep`` on release 1.4's layout with the power map of its record run):
 
 ::
 
     VDD on even sites: worse rail's drop (%), x across, y down
        y\x     0     5    10    15    20    25    30    35    40    45
-         0  1.11  1.08  1.10  1.36  1.26  1.18  1.10  1.07  1.05  1.09
-         5  1.06  1.05  1.06  1.28  1.19  1.10  1.03  1.03  1.02  1.06
-        10  1.01  0.99  1.00  1.20  1.10  1.01  0.97  0.97  0.97  1.01
-        15  1.36  1.32  1.35  1.97  1.85  1.83  1.75  1.64  1.54  1.44
-        20  1.28  1.24  1.27  1.88  1.77  1.75  1.67  1.56  1.46  1.35
-        25  1.19  1.17  1.18  1.80  1.69  1.66  1.59  1.48  1.38  1.27
-        30  1.13  1.12  1.11  1.72  1.61  1.58  1.51  1.41  1.32  1.22
-        35  1.10  1.09  1.08  1.64  1.54  1.50  1.45  1.36  1.27  1.20
-        40  1.09  1.07  1.07  1.58  1.48  1.44  1.39  1.31  1.24  1.18
-        45  1.07  1.04  1.06  1.51  1.41  1.36  1.33  1.26  1.19  1.16
+         0  1.10  1.09  1.11  1.34  1.25  1.16  1.09  1.07  1.05  1.09
+         5  1.06  1.05  1.07  1.27  1.17  1.09  1.03  1.03  1.02  1.05
+        10  1.00  1.00  1.01  1.18  1.08  1.00  0.97  0.97  0.97  1.01
+        15  1.35  1.33  1.34  1.94  1.83  1.81  1.72  1.62  1.52  1.41
+        20  1.27  1.25  1.26  1.86  1.75  1.72  1.65  1.54  1.44  1.34
+        25  1.19  1.18  1.17  1.77  1.66  1.64  1.56  1.46  1.36  1.28
+        30  1.12  1.13  1.10  1.70  1.58  1.56  1.49  1.39  1.30  1.23
+        35  1.09  1.10  1.07  1.62  1.51  1.48  1.43  1.34  1.25  1.21
+        40  1.08  1.08  1.07  1.56  1.46  1.41  1.37  1.29  1.22  1.19
+        45  1.06  1.05  1.05  1.49  1.39  1.34  1.31  1.24  1.17  1.17
 
     VDD on odd sites: worse rail's drop (%), x across, y down
        y\x     0     5    10    15    20    25    30    35    40    45
-         0  1.05  1.01  1.04  1.43  1.33  1.27  1.25  1.19  1.14  1.13
-         5  1.02  0.98  1.01  1.33  1.23  1.17  1.16  1.11  1.07  1.09
-        10  0.99  0.94  0.95  1.21  1.12  1.05  1.05  1.00  1.00  1.02
-        15  1.44  1.36  1.40  1.93  1.81  1.71  1.61  1.50  1.50  1.41
-        20  1.36  1.29  1.31  1.82  1.71  1.60  1.50  1.40  1.40  1.32
-        25  1.28  1.22  1.25  1.73  1.62  1.50  1.40  1.30  1.30  1.24
-        30  1.21  1.16  1.19  1.66  1.55  1.44  1.34  1.24  1.24  1.18
-        35  1.18  1.13  1.16  1.60  1.49  1.39  1.29  1.20  1.20  1.15
-        40  1.16  1.12  1.15  1.53  1.43  1.33  1.24  1.16  1.15  1.14
-        45  1.14  1.10  1.13  1.46  1.35  1.26  1.18  1.11  1.10  1.12
+         0  1.04  1.02  1.03  1.41  1.31  1.26  1.24  1.18  1.12  1.14
+         5  1.01  0.98  1.00  1.31  1.22  1.16  1.15  1.09  1.06  1.09
+        10  0.98  0.94  0.95  1.20  1.11  1.04  1.04  0.99  1.00  1.03
+        15  1.42  1.37  1.39  1.90  1.79  1.69  1.59  1.48  1.48  1.39
+        20  1.34  1.30  1.32  1.80  1.69  1.58  1.48  1.38  1.38  1.32
+        25  1.26  1.23  1.25  1.71  1.60  1.48  1.38  1.28  1.28  1.24
+        30  1.19  1.17  1.20  1.64  1.53  1.42  1.32  1.22  1.22  1.18
+        35  1.16  1.14  1.17  1.58  1.47  1.37  1.27  1.18  1.18  1.15
+        40  1.15  1.13  1.16  1.51  1.41  1.31  1.22  1.14  1.14  1.13
+        45  1.13  1.11  1.14  1.43  1.33  1.24  1.16  1.09  1.08  1.11
 
 The drop jumps between y = 10 and 15 um. With a row of sites at 10 um, the
 row at 110 um still feeds the top of the M9 straps. From about 13 um on its
@@ -311,22 +307,23 @@ where that row has no site of one rail near the six register files at the
 east end, which then draw their current from a bump 80 um to the south. The
 worst alignment is a site at (12, 13) um with VDD on the even sites, where
 VSS's bumps stand at (62, 13), (162, 13), (12, 63) and (112, 63). Sign-off's
-``ir`` measured it on the 1.2 layout, and on the 1.1 layout also the worst
+``ir`` measured it on the 1.4 layout, and on the 1.1 layout also the worst
 alignment for VDD and our first assumption, the die centred between four
 sites:
 
 =================================== =============== =============== ===============
 alignment (site, VDD on)            VDD             VSS             source
 =================================== =============== =============== ===============
-(12, 13), even, worst               1.40% (9.8 mV)  2.31% (16.2 mV) sign-off, 1.2
+(12, 13), even, worst               1.40% (9.8 mV)  2.28% (16.0 mV) sign-off, 1.4
+(12, 13), even                      1.40% (9.8 mV)  2.31% (16.2 mV) sign-off, 1.2
 (12, 13), even                      1.52% (10.6 mV) 2.29% (16.0 mV) sign-off, 1.1
 (15, 13), odd, worst for VDD in 1.1 2.12% (14.9 mV) 1.52% (10.7 mV) sign-off, 1.1
 (29.22, 27.11), even, die centred   1.19% (8.3 mV)  1.63% (11.4 mV) sign-off, 1.1
 =================================== =============== =============== ===============
 
-On the 1.2 layout the grid analysis puts VDD's worst at (15, 15) with VDD
-on the odd sites, 1.93% (VSS 1.38% there), and the centred alignment at
-1.11% and 1.54%.
+On the 1.4 layout the grid analysis puts VDD's worst at (15, 15) with VDD
+on the odd sites, 1.90% (VSS 1.39% there), and the centred alignment at
+1.06% and 1.52%.
 
 The specification allows 3% static drop per rail at 1.25 times the power of
 the densest workload, which is 2.4% (16.8 mV at the typical corner's 0.7 V,
@@ -387,7 +384,7 @@ database, and copies the LEF, the spare list, the SDCs and the Liberty views to
 them. ``make handoff-views`` copies those into ``handoff/``, where they are
 committed. Sign-off's ``rebuilt`` check holds every committed view to the
 build, so a layout run that changes a view fails until the view is
-committed again. The committed views are those of release 1.2.
+committed again. The committed views are those of release 1.4.
 
 ======================== ======================================== =========================================
 view                     file                                     contents
@@ -475,51 +472,21 @@ are. A fix uses a spare like this:
 The fix's own sign-off configuration holds the base layers with a
 ``[frozen]`` table that keeps ``base_layers`` (the same cells in the same
 places, fill too), ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and
-``ports``, with the 1.2 routed database as its start, and re-runs every
-check of this block (``signoff/ssu_eco.toml`` for release 1.3).
+``ports``, with the released routed database as its start, and re-runs
+every check of this block. Release 1.3 was such a change on the 1.2 layout
+(``signoff/ssu_eco.toml``, ``flow/scripts/eco.tcl``, ``runs/eco_1_3.rst``),
+and it showed four things that the next one can use:
 
-The first change: release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 starts the idle drain after 16 cycles without a buffer write
-instead of 64 (interface specification, section L1 store port). The drain
-read bit 6 of its idle counter in two places, the pick decision and the
-flush register's next state, and now reads bits 4 to 6 ORed. The counter
-flops have only an inverted output, so both readers take the term low-true,
-as the patched RTL's synthesis also shows (an AND3 of the three inverted
-bits). The change stage ``flow/scripts/eco.tcl`` builds it from three spare
-gates of one module:
-
-========================== ======================= ===================================
-spare                      inputs                  output net
-========================== ======================= ===================================
-``spare_50_nand_0``        bits 4 and 5, inverted  ``eco_idle_cycles_4_or_5``
-``spare_50_inverter_0``    bit 6, inverted         ``eco_idle_cycles_6``
-``spare_50_nor_0``         the two nets above      ``eco_idle_long_n``
-========================== ======================= ===================================
-
-The stage finds the counter's registers and the readers of bit 6 by query,
-and keeps the readers whose fan-out reaches only the counter (its own next
-state) or a scan input. The two others move to ``eco_idle_long_n``. Module
-``spare_50`` was the nearest with a free NAND2, inverter and NOR2, 11.3 um
-from the centre of the registers and readers. Seven nets were rerouted: the
-three counter nets, which gained the spare inputs, the module's tie net,
-which lost them, and the three new nets. The router touched no other net.
-The new wires use M1 to M6 and add 35 um to 706,724 um of signal wire. The
-path through the new gates has 175 ps of setup slack at SS, against 235 ps
-through the old term.
-
-What the next change should take from this one:
-
-* ``spare_50`` still has a NAND2, an inverter, a NOR2 and the rest of its
-  mix free, and ``handoff/ssu_spares.tsv`` marks each spare's state and the
-  net that a used one drives.
 * A spare and its tie net are dont_touch, so the stage lifts the flag while
   it moves a pin and sets it again after.
 * A counter flop's output is inverted, so a term is cheapest built low-true
-  from the inverted outputs, as here.
+  from the inverted outputs.
+* The stage finds the registers and the readers of the changed term by
+  query, and takes the nearest module with the cells that it needs.
 * Routing only the changed nets took seconds on this block, and the whole
   revision with extraction, GDS and views about two minutes.
+
+Every one of the 975 spares of the 1.4 layout is free.
 
 Known limits
 ------------
@@ -529,8 +496,8 @@ Known limits
 * The bump array's 50 um checkerboard and the 25 um pad are our assumption
   until the chip confirms them. Its alignment to the block is free.
 * The drop over alignment comes from the grid analysis of ``make
-  ir-sweep``. Sign-off measured the two worst alignments, the worst for VDD
-  and the centred one.
+  ir-sweep``. Sign-off measured the worst alignment on the 1.4 layout, and
+  the worst for VDD and the centred one on the 1.1 layout only.
 * The memory BIST can draw more power than the grid is sized for
   (estimate).
 * The GDS holds no layout for the register file, which the chip merges.

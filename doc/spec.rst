@@ -58,8 +58,8 @@ registered. It is set for a cycle when the port registers will be empty then,
 or when the request registers will be empty or sending, so that the micro-op
 in the port registers can move on at the cycle's end. One-line micro-ops are
 thus accepted every cycle while each finds a free credit. The line count
-feeds this decision in the cycle it is computed, and we expect it to be the
-longest path in the block.
+feeds this decision in the cycle it is computed, and on the routed block
+this is the longest path.
 
 Credits stand for free write-buffer entries. The front starts with 32 and
 spends L on each request. One credit comes back for each entry freed when the
@@ -539,7 +539,7 @@ drawn in the implant layers, so a path that needs speed takes a nearer
 module or a spare buffer on its long wire. All inputs are tied low through
 the module's own tie cell and all outputs are open. The flops' scan inputs
 and enables are tied as well, so no spare is on a scan chain and the chains
-keep their 367 and 368 flops.
+keep their 366 and 367 flops.
 
 The lattice divides the core into 10 x 5 tiles of 20.16 x 20.20 um and puts a
 module at the centre of each. Where the logic is dense a fix is more likely,

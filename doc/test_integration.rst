@@ -187,7 +187,7 @@ The chains are stitched by placement at every layout run, so their
 membership and order change from run to run. The scan stitching stage writes
 the listing of each run to ``build/ssu/6_scan_chains.tsv``, and the listing
 delivered with the hand-off views is the one of the run that produced them.
-The figures below are those of the final database of release 1.1's layout.
+The figures below are those of the final database of release 1.4's layout.
 We traced every chain in its final netlist from ``scan_in[k]`` to
 ``scan_out[k]`` and found the cells in the listing's order, with the same
 polarities.
@@ -195,55 +195,55 @@ polarities.
 =================================== ==========================
 figure                              final database
 =================================== ==========================
-scan flops                          11,747
+scan flops                          11,734
 chains                              32
-length                              367 (29 chains), 368 (chains 11, 23 and 31)
+length                              366 (chains 0, 2, 4, 8, 12, 16, 18, 20, 24 and 28), 367 (22 chains)
 imbalance                           1 flop, 0.3%
 boundary cells in the chains        2,935, in 20 chains
 ``ring_clk`` cells                  92, at the end of chains 17, 18, 22 and 23
 lockup latches                      24
-shift cycles per load               368 (3.68 us at 100 MHz)
+shift cycles per load               367 (3.67 us at 100 MHz)
 =================================== ==========================
 
-A chain of 367 takes one pad bit first in each load, and the last of its 368
+A chain of 366 takes one pad bit first in each load, and the last of its 367
 unload bits is the pad bit of the next load.
 
 ===== ======= ========= ===== ========= ============= =========== ===========
 chain cells   boundary  core  ring_clk  lockup before ``scan_in`` ``scan_out``
                                         position      x (um)      x (um)
 ===== ======= ========= ===== ========= ============= =========== ===========
-0     367     255       112   0         255           15.76       16.46
-1     367     94        273   0         94            17.22       17.96
-2     367     44        323   0         44            18.70       19.45
+0     366     263       103   0         263           15.76       16.46
+1     367     126       241   0         126           17.22       17.96
+2     366     42        324   0         42            18.70       19.45
 3     367     0         367   0         -             20.17       20.94
-4     367     247       120   0         247           21.68       22.43
-5     367     44        323   0         44            23.12       23.88
-6     367     47        320   0         47            24.64       25.36
+4     366     246       120   0         246           21.68       22.43
+5     367     30        337   0         30            23.12       23.88
+6     367     56        311   0         56            24.64       25.36
 7     367     0         367   0         -             26.11       26.84
-8     367     344       23    0         344           27.60       28.34
-9     367     150       217   0         150           29.05       29.84
-10    367     5         362   0         5             30.54       31.31
-11    368     0         368   0         -             32.02       32.77
-12    367     353       14    0         353           33.52       34.26
-13    367     210       157   0         210           35.00       35.72
-14    367     0         367   0         -             36.50       37.23
+8     366     341       25    0         341           27.60       28.34
+9     367     116       251   0         116           29.05       29.84
+10    367     2         365   0         2             30.54       31.31
+11    367     0         367   0         -             32.02       32.77
+12    366     343       23    0         343           33.52       34.26
+13    367     136       231   0         136           35.00       35.72
+14    367     29        338   0         29            36.50       37.23
 15    367     0         367   0         -             37.98       38.67
-16    367     181       186   0         181           39.43       40.19
-17    367     31        319   17        31, 350       40.91       41.66
-18    367     0         317   50        317           42.40       43.15
+16    366     198       168   0         198           39.43       40.19
+17    367     48        318   1         48,366        40.91       41.66
+18    366     0         324   42        324           42.40       43.15
 19    367     0         367   0         -             43.89       44.60
-20    367     248       119   0         248           45.39       46.09
-21    367     64        303   0         64            46.86       47.57
-22    367     5         358   4         5, 363        48.32       49.07
-23    368     0         347   21        347           49.81       50.55
-24    367     187       180   0         187           51.28       52.05
-25    367     111       256   0         111           52.75       53.48
+20    366     234       132   0         234           45.39       46.09
+21    367     115       252   0         115           46.86       47.57
+22    367     0         356   11        356           48.32       49.07
+23    367     0         329   38        329           49.81       50.55
+24    366     190       176   0         190           51.28       52.05
+25    367     106       261   0         106           52.75       53.48
 26    367     0         367   0         -             54.22       54.98
 27    367     0         367   0         -             55.74       56.46
-28    367     219       148   0         219           57.21       57.95
-29    367     96        271   0         96            58.70       59.41
+28    366     207       159   0         207           57.21       57.95
+29    367     107       260   0         107           58.70       59.41
 30    367     0         367   0         -             60.16       60.88
-31    368     0         368   0         -             61.64       62.36
+31    367     0         367   0         -             61.64       62.36
 ===== ======= ========= ===== ========= ============= =========== ===========
 
 The pin positions are those of the final DEF, along the north edge. Core
