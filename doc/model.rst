@@ -79,7 +79,7 @@ present one probe and may flip the ordering mode. The model holds:
   ``l1_ready`` is low;
 * the drain rules: the threshold, a micro-op waiting for credits, a probe that
   found an older store in an entry, two idle cycles without a write (standing
-  for the 16 of release 1.3, and the 64 of earlier releases), and any old entry;
+  for the design's 16), and any old entry;
 * the probe compare in P1 against the tags and the in-flight set, with the
   newest age and the old bits.
 

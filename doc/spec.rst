@@ -450,10 +450,10 @@ and 11,859 registers.
 Release 1.3 was made in metal from the spares of the 1.2 base layers, with
 its RTL and test change as a patch in ``eco/`` and a stage on the routed 1.2
 database (``flow/scripts/eco.tcl``, ``flow/eco.mk``,
-``signoff/ssu_eco.toml``). Release 1.4 moves the block's longest path, the
-request decision after the line count, which spare gates far from it could
-not build at 800 MHz, so it is laid out anew from the RTL with the same
-outline, pins, grid, spare lattice and flow. The metal-only change's files
+``signoff/ssu_eco.toml``). Release 1.4 puts the line count into the request
+decision, the block's longest path, and adds registers, so it is laid out
+anew from the RTL with the same outline, pins, grid, spare lattice and flow
+rather than built from spares. The metal-only change's files
 stay in the tree outside the build, and they run at the 1.3 release commit.
 
 The 2935 functional pins lie on the south edge, the interfaces running west

@@ -32,6 +32,10 @@ release 1.2, 8bbaf91      SIGNOFF PASS  +56.5 0       +8.1  423      0   12,905
 record run, 1.3 layout    GDS, sign-off +56.5 0       +9.4  407      0   12,905
 release 1.3, e3ebad9      SIGNOFF FAIL  +56.5 0       +9.4  407      0   12,905
 release 1.3, de331a1      SIGNOFF PASS  +56.5 0       +9.4  407      0   12,905
+1.3 sources laid out anew GDS           +37.9 0       +8.3  202      0   12,886
+release 1.4 layout        GDS           +23.9 0       +8.0  551      0   12,785
+record run, 1.4 layout    GDS, sign-off +48.8 0       +5.7  551      0   12,785
+release 1.4, 05589f8      SIGNOFF PASS  +48.8 0       +5.7  551      0   12,785
 ========================= ============= ===== ======= ===== ======== === ======
 
 Synthesis slacks count wires by fan-out alone. Synthesis area is by Liberty,
@@ -80,10 +84,13 @@ Records:
   sign-off.
 * ``release_1_3.rst``: the record run and the release runs of 1.3, and the
   comparison with 1.2.
+* ``release_1_4.rst``: the four faults of 1.3 and their fixes and tests, why
+  1.4 is laid out anew, its record run and release run, and the comparison
+  with 1.3.
 
 ``signoff.csv`` holds the main figures of the record runs of the release
-1.2 layout (rows ``ssu``) and of the 1.3 change (rows ``ssu_eco``), as
-``signoff run --record`` wrote them; the record check holds
+1.4 layout (rows ``ssu``) and of the 1.3 change (rows ``ssu_eco``, kept with
+the change's configuration), as ``signoff run --record`` wrote them; the record check holds
 later runs to within 2% of them. ``ir_alignment.tsv`` and
 ``ir_alignment_map.txt`` hold the drop sweep of the current layout and
 ``ir_alignment_1_0.tsv`` that of release 1.0's, as ``make ir-sweep`` wrote

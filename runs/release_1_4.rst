@@ -23,11 +23,12 @@ The request decision now waits for the line count: 16 slot keys, 120 key
 compares, the repeat mask, a 16-bit population count and a compare with the
 credits, all in the cycle before ``tlb_req_valid`` and ``seq_ready``. That
 is the path that the design specification expects to be the longest, and on
-the new layout it is (below). Built from spare gates, the count and compare
-would have needed dozens of cells from modules up to 22 um away on a path
-with 24 ps to spare, and the reserve and the counter change add state
-(``held_lines``, a 6-bit count) that the spare flops, which are off the scan
-chains, would have left untested. So 1.4 keeps the outline, pins, pin order,
+the new layout it is (below). We judged that a metal fix could not serve it:
+the count and compare need some dozens of gates, which spares up to 22 um
+away would have put on a path that has 24 to 49 ps to spare when placed
+with the rest, and the change adds registers (``held_lines``, the 6-bit
+count of old entries) that spare flops, which are off the scan chains, would
+have left out of production test. No metal fix was tried. So 1.4 keeps the outline, pins, pin order,
 grid, spare lattice, flow and constraints of 1.2 and is built from its RTL
 by the same make targets. The 1.3 change's scripts and patches
 (``eco/``, ``flow/eco.mk``, ``flow/scripts/eco.tcl``,
@@ -128,3 +129,158 @@ gives for 16 slots only (design review row E5), as it does on the 1.3 RTL.
 
 A review of the change (design review rows F1 to F3) found no fault in the
 logic and three in the documents and comments, all mended there.
+
+Layout
+------
+
+``make -j3 handoff`` built the 1.4 RTL from synthesis to GDS and the views
+in 11 minutes. For comparison the same make on the 1.3 sources
+(37bc5de), laid out anew with the same scripts, was run beside it. Flow
+figures, functional mode:
+
+=============================== ================= =================
+figure                          1.3 sources       1.4
+=============================== ================= =================
+synthesis cells, registers      66,301, 11,872    66,395, 11,859
+setup at SS after routing       +37.9 ps          +23.9 ps
+worst setup path                VPN adds          ``seq_ready`` decision
+hold at FF after routing        +8.3 ps           +8.0 ps
+first global route overflow     202               551
+after the repair                109               368
+detailed routing violations     0                 0
+=============================== ================= =================
+
+The flow's worst path after routing is the request decision into
+``u_seq_port.ready_q``, from the port register of a slot index through the
+line key, the compares, the count and the credit compare, with the decision
+into ``tlb_req_valid`` 5.6 ps behind it. At placement the VPN adds into the
+``tlb_req_vpn`` registers were worse by 9 ps. The overflow lies beside the
+westmost register file, as in every layout since 1.2, and it has varied
+from 202 to 580 with small changes of placement. The own checks passed on
+this build: the floorplan check on the placed (34 items) and the routed
+design (38, the port band at 63.4% against 65%), the SLVT share (4,897 of
+81,238 cells, 6.0%), the scan shift through all 32 chains, the four-state
+reset simulation, the Liberty views at SS, TT and FF (30 items each) and
+equivalence of the placed and routed netlists with the RTL. The chains are
+stitched anew, so the crossing entry of the scan outputs names this
+layout's four ring registers at chain ends (``copy_old``, ``down_req``,
+``ring_reg``, ``snapshot_req``).
+
+The drop sweep, run again on this layout with the record run's power map
+(``make ir-sweep``), found the same worst alignment as on 1.2, a site at
+(12, 13) um with VDD on the even sites, at 2.12% on VSS by the grid
+analysis (2.14% on 1.2), so sign-off's sources did not change. VDD's worst
+is 1.90% at (15, 15) with VDD on the odd sites.
+
+Record run
+----------
+
+The record was renewed in a run of its own on the development build of
+these files, made by the same make targets as a release run, from 05:44 to
+06:34 UTC (50 minutes), beside the test and review work:
+
+::
+
+    signoff run signoff/ssu.toml --record -j 14
+    PASS  bench        17 of 17 items passed, 88 s
+    PASS  gatesim      24 of 24 items passed, 685 s
+    PASS  slack        120 of 120 items passed, 702 s
+    PASS  mutants      2 of 2 items passed, 783 s
+            note: survivor 21 (all): rtl/ssu_agu.sv:213: bit 0 of a constant inverted in 'if (core_reset) begin', in the logic of u_agu.spacing
+    PASS  ir           2 of 2 items passed, 957 s
+    PASS  sdc          49 of 49 items passed, 2959 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ssu: 30 passed; not applicable: frozen, antenna, levels, record
+
+    setup/func/SS 0.048798 ns (at least 0), u_seq_port.fields_q[8]$_DFFE_PP_/QN to u_seq_port.ready_q$_DFFE_PP_/D
+    hold/func/FF 0.005721 ns (at least 0), scan_in[9] to u_seq_port.fields_q[476]$_DFFE_PP_/SI
+    drop/VDD 1.4034 % (at most 2.4), 9.82 mV at u_wbuf.g_macro[4].u_sram.u_macro (112.984, 94.32)
+    drop/VSS 2.2796 % (at most 2.4), 16 mV at u_wbuf.g_macro[11].u_sram.u_macro (185.83, 93.552)
+
+The ``rtl`` check noted that 6 of 38,196 compare points rest on 20,000
+random cycles rather than a proof, among them ``u_agu.held_lines`` and
+``u_wbuf.err_old_count``, the registers that 1.4 adds.
+
+Release run
+-----------
+
+``make -j3 signoff JOBS=15 SIGNOFF_ARGS=--release`` in a fresh clone of
+05589f8, which stood beside the specification's locked limits so that
+``lock`` was judged, ran from 06:35 to 07:31 UTC (56 minutes). Every stage
+from the RTL to GDS and the views, and the own checks, took 12 minutes:
+
+::
+
+    RESET CHECK PASS
+    check-gates: 55 items passed in 5 modes
+    PASS SLVT 4897 of 81238 cells, 6.0% (35% at most); LVT 6850, RVT 69491
+    SCAN SHIFT PASS: 32 chains flushed and measured as listed
+    equiv: the final netlist is equivalent to the RTL
+    slow: 30 passed, 0 failed
+    typical: 30 passed, 0 failed
+    fast: 30 passed, 0 failed
+
+The sign-off command then ran with the release bars for 43 minutes:
+
+::
+
+    signoff run signoff/ssu.toml -j 15 --release
+    PASS  rebuilt      10 of 10 items passed, 8 s
+    PASS  bench        17 of 17 items passed, 78 s
+    PASS  slack        120 of 120 items passed, 507 s
+    PASS  gatesim      24 of 24 items passed, 682 s
+    PASS  mutants      2 of 2 items passed, 759 s
+    PASS  ir           2 of 2 items passed, 928 s
+    PASS  sdc          49 of 49 items passed, 2587 s
+    PASS  faults       1 of 1 items passed, 3 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ssu: 31 passed; not applicable: frozen, antenna, levels
+
+Every figure equalled the record run's. ``rebuilt`` found the committed
+views equal to those that the clean build wrote, so the layout rebuilds
+exactly from the committed files.
+
+Against 1.3
+-----------
+
+The 1.3 column is the sign-off of ``signoff/ssu_eco.toml`` in the 1.3
+release run of de331a1, and the 1.4 column that of this release run.
+
+======================================= ================= =================
+figure                                  1.3               1.4
+======================================= ================= =================
+setup at SS (func, capture, bist)       +56.5 ps          +48.8 ps
+setup at SS, serial                     +199.8 ps         +155.4 ps
+setup at SS, shift                      +1.77 ns          +1.75 ns
+hold at FF                              +9.4 ps           +5.7 ps
+hold at SS                              +29.7 ps          +15.0 ps
+``clk`` skew at the port registers, SS  14.8 ps           22.5 ps
+power (estimate)                        42.44 mW          42.46 mW
+drop at the worst alignment, VDD / VSS  1.40% / 2.31%     1.40% / 2.28%
+sign-off wire                           706,760 um        703,494 um
+cells after synthesis (sign-off)        66,288            66,382
+routed cells, SLVT share                83,165, 3.7%      81,238, 6.0%
+scan chains                             367 and 368       366 and 367
+port band, routed                       64.9%             63.4%
+DRC stock markers                       90,756            91,482
+coverage, lines and branches            98.4%, 97.9%      98.4%, 97.6%
+mutants caught                          29 of 30, 19/20   29 of 30, 20/20
+======================================= ================= =================
+
+The worst setup path moved to the request decision into ``seq_ready``, as
+expected. The worst hold path at FF is a scan input into a port register's
+scan input (``scan_in[9]`` to ``u_seq_port.fields_q[476]``), which the hold
+repair left 5.7 ps above the 8 ps uncertainty.
+
+Not run or not checked
+----------------------
+
+* ``MATRIX_SLOTS`` at 8 was run in the bench only, in a scratch copy, and
+  not laid out.
+* The 1.3 configuration (``signoff/ssu_eco.toml``) was not run: it belongs
+  to the 1.3 layout, and its files run at de331a1.
+* The protocol models were not run again. The reserve only adds picks,
+  which the pipeline model's threshold of 1 already makes at every chance
+  (model notes), and the request decision and the counters are not in them.
+* The sign-off drop was measured at the worst alignment of the 1.4 sweep
+  only.
