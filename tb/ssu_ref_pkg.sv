@@ -7,9 +7,8 @@ package ssu_ref_pkg;
   localparam int GRANULE_BYTES = 8;
   localparam int SYNONYM_BIT = 20;
 
-  // Matrix passes P of the built design. The bench cannot see the design's
-  // MATRIX_SLOTS, so this follows the built value by hand.
-  localparam int MATRIX_SLOTS = 16;
+  // Matrix passes P of the built design
+  localparam int MATRIX_SLOTS = ssu_pkg::MATRIX_SLOTS;
   localparam int MATRIX_PASSES = (SLOTS + MATRIX_SLOTS - 1) / MATRIX_SLOTS;
   localparam int CREDITS = 32;
 

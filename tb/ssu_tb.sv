@@ -125,10 +125,12 @@ module ssu_tb;
   localparam real RING_OFFSET_NS = 3.3;
   localparam real WRCK_OFFSET_NS = 1.025;
 
-  // The idle drain offers a one-line micro-op accepted at edge n, with
-  // nothing ahead of it, from cycle n+27. Checks of the threshold end a few
-  // cycles before that, so that the idle drain cannot stand in for it.
-  localparam int IDLE_OFFER_CYCLES = 27;
+  // A one-line micro-op accepted at edge n, with nothing ahead of it, is
+  // written at edge n+6+P and offered by the idle drain from cycle n+26+P.
+  // Checks of the threshold end a few cycles before that, so that the idle
+  // drain cannot stand in for it.
+  localparam int WRITE_CYCLES = 6 + MATRIX_PASSES;
+  localparam int IDLE_OFFER_CYCLES = WRITE_CYCLES + 20;
   localparam int QUIET_CYCLES = IDLE_OFFER_CYCLES - 3;
 
   // One-line rate: a micro-op every P cycles, measured over streams long
@@ -3195,7 +3197,7 @@ module ssu_tb;
       ring_write(6'd32, 1, 0);
       log_transfers = 1;
 
-      // one line alone: written at n+7, offered from n+27
+      // one line alone: written at n+6+P, offered from n+26+P
       for (int round = 0; round < 2; round++) begin
         idle_arm();
         first = log_line.size();
@@ -3208,13 +3210,13 @@ module ssu_tb;
         expect_taken(first, '{physical_line(line_va[0])}, '{accepted + IDLE_OFFER_CYCLES}, "one-line store alone");
       end
 
-      // four lines written at n+7 to n+10: the count starts at the last write
+      // four lines written at n+6+P to n+9+P: the count starts at the last write
       idle_arm();
       first = log_line.size();
       op = stim.build_op(4, 2, 0);
       seq_queue.push_back(op);
       wait_offers_done(100);
-      written = accept_last_edge + 10;
+      written = accept_last_edge + WRITE_CYCLES + 3;
       expect_first_offer(written + 20, "four-line store alone");
       wait_drained(200);
       if (log_line.size() - first != 4)
@@ -3231,8 +3233,8 @@ module ssu_tb;
       seq_queue.push_back(stim.small_op(line_va[0], 0, 2));
       wait_offers_done(100);
       accepted = accept_last_edge;
-      written = accepted + 7;
-      offer_at(written + 16 - 7, stim.small_op(line_va[1], 0, 2));
+      written = accepted + WRITE_CYCLES;
+      offer_at(written + 16 - WRITE_CYCLES, stim.small_op(line_va[1], 0, 2));
       expect_first_offer(written + 16 + 20, "second write at w+16");
       wait_drained(200);
       expect_taken(first, '{physical_line(line_va[0]), physical_line(line_va[1])},
@@ -3245,8 +3247,8 @@ module ssu_tb;
       seq_queue.push_back(stim.small_op(line_va[0], 0, 2));
       wait_offers_done(100);
       accepted = accept_last_edge;
-      written = accepted + 7;
-      offer_at(written + 17 - 7, stim.small_op(line_va[1], 0, 2));
+      written = accepted + WRITE_CYCLES;
+      offer_at(written + 17 - WRITE_CYCLES, stim.small_op(line_va[1], 0, 2));
       expect_first_offer(written + 20, "second write at w+17");
       wait_drained(200);
       expect_taken(first, '{physical_line(line_va[0]), physical_line(line_va[1])}, '{written + 20}, "second write at w+17");
@@ -3263,8 +3265,8 @@ module ssu_tb;
       line_va = '{stim.line_address(stim.region, 0, 14), stim.line_address(stim.region, 1, 14)};
       seq_queue.push_back(stim.small_op(line_va[0], 0, 2));
       wait_offers_done(100);
-      written = accept_last_edge + 7;
-      offer_at(written + 21 - 7, stim.small_op(line_va[1], 0, 2));
+      written = accept_last_edge + WRITE_CYCLES;
+      offer_at(written + 21 - WRITE_CYCLES, stim.small_op(line_va[1], 0, 2));
       expect_first_offer(written + 20, "second write as the flush ends");
       expect_offers(first, '{physical_line(line_va[0]), physical_line(line_va[1])}, '{written + 20, written + 21 + 20},
                     written + 21 + 28, "second write as the flush ends");
@@ -3276,7 +3278,7 @@ module ssu_tb;
       line_va = '{stim.line_address(stim.region, 6, 12), stim.line_address(stim.region, 7, 12)};
       seq_queue.push_back(stim.small_op(line_va[0], 0, 2));
       wait_offers_done(100);
-      written = accept_last_edge + 7;
+      written = accept_last_edge + WRITE_CYCLES;
       wait_until_edge(written + 8);
       #(random_phase());
       set_core_reset(1'b0);
@@ -3297,7 +3299,9 @@ module ssu_tb;
       expect_taken(first, '{physical_line(line_va[1])}, '{accepted + IDLE_OFFER_CYCLES}, "store in the first cycle after rst_n");
 
       // l1_ready low when the flush starts, high for two edges, low for
-      // four: every line waits, and the flush goes on each time ready returns
+      // four: every line waits, and the flush goes on each time ready returns.
+      // The six stores are written P cycles apart from n+6+P, where n is the
+      // first acceptance.
       idle_arm();
       first = log_line.size();
       line_va.delete();
@@ -3307,35 +3311,37 @@ module ssu_tb;
         lines.push_back(physical_line(line_va[i]));
         seq_queue.push_back(stim.small_op(line_va[i], 4 * stim.random_below(16), 2));
       end
+      accept_first_edge = -1;
       wait_offers_done(100);
-      accepted = accept_last_edge;
-      ready_low_from = accepted + 20;
-      ready_low_to = accepted + IDLE_OFFER_CYCLES + 9;
-      expect_first_offer(accepted + IDLE_OFFER_CYCLES, "six stores with l1_ready low");
-      wait_until_edge(accepted + IDLE_OFFER_CYCLES + 11);
-      ready_low_from = accepted + IDLE_OFFER_CYCLES + 12;
-      ready_low_to = accepted + IDLE_OFFER_CYCLES + 15;
+      written = accept_first_edge + WRITE_CYCLES + 5 * MATRIX_PASSES;
+      ready_low_from = written + 13;
+      ready_low_to = written + 29;
+      expect_first_offer(written + 20, "six stores with l1_ready low");
+      wait_until_edge(written + 31);
+      ready_low_from = written + 32;
+      ready_low_to = written + 35;
       wait_drained(200);
       ready_low_from = -1;
       ready_low_to = -1;
       edges.delete();
-      foreach (lines[i]) edges.push_back(accepted + IDLE_OFFER_CYCLES + ((i < 2) ? 10 + i : 14 + i));
+      foreach (lines[i]) edges.push_back(written + 20 + ((i < 2) ? 10 + i : 14 + i));
       expect_taken(first, lines, edges, "six stores with l1_ready low");
 
-      // Threshold 2, A and B written at w-1 and w. Both wait in cycle w+1,
-      // so A is picked at that edge and offered from w+4. Picked entries no
-      // longer count, so B waits alone for the idle pick at w+17.
-      // A line picked at edge p is on the l1_ pins from cycle p+3.
+      // Threshold 2, A and B accepted back to back and written at w-P and w.
+      // Both wait in cycle w+1, so A is picked at that edge and offered from
+      // w+4. Picked entries no longer count, so B waits alone for the idle
+      // pick at w+17. A line picked at edge p is on the l1_ pins from cycle
+      // p+3.
       ring_write(6'd2, 1, 0);
       idle_arm();
       first = offer_log_line.size();
       line_va = '{stim.line_address(stim.region, 2, 14), stim.line_address(stim.region, 3, 14)};
       accepted = cycle + 4;
       offer_pair_at(accepted, stim.small_op(line_va[0], 0, 2), stim.small_op(line_va[1], 0, 2));
-      written = accepted + 1 + 7;
-      expect_first_offer(written + 4, "threshold 2, writes at w-1 and w");
+      written = accepted + WRITE_CYCLES + MATRIX_PASSES;
+      expect_first_offer(written + 4, "threshold 2, writes at w-P and w");
       expect_offers(first, '{physical_line(line_va[0]), physical_line(line_va[1])}, '{written + 4, written + 20},
-                    written + 28, "threshold 2, writes at w-1 and w");
+                    written + 28, "threshold 2, writes at w-P and w");
 
       // Threshold 0 and 1: the threshold picks the line at w+1, and the idle
       // drain finds nothing left at w+17.
@@ -3346,7 +3352,7 @@ module ssu_tb;
         line_va = '{stim.line_address(stim.region, 4 + threshold, 14)};
         seq_queue.push_back(stim.small_op(line_va[0], 0, 2));
         wait_offers_done(100);
-        written = accept_last_edge + 7;
+        written = accept_last_edge + WRITE_CYCLES;
         expect_first_offer(written + 4, $sformatf("threshold %0d, one write", threshold));
         expect_offers(first, '{physical_line(line_va[0])}, '{written + 4}, written + 28,
                       $sformatf("threshold %0d, one write", threshold));
