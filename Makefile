@@ -17,7 +17,7 @@ include model/model.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench function early ci ci-function ci-layout check-vt handoff handoff-views picture signoff clean
+.PHONY: all lint bench function function-matrix8 early ci ci-function ci-matrix8 ci-layout check-vt handoff handoff-views picture signoff clean
 
 all: place
 
@@ -38,19 +38,42 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
+# The design at MATRIX_SLOTS 8, where the conflict matrix takes two passes a micro-op. The layout
+# is built at 16, so only the checks on the sources run at 8. The description is design.json
+# with a copy of the package, which differs in that one value, in place of rtl/ssu_pkg.sv.
+MATRIX8_BUILD  := build/ssu_matrix8
+MATRIX8_CONFIG := signoff/ssu_matrix8.toml
+
+$(MATRIX8_BUILD)/rtl/ssu_pkg.sv: rtl/ssu_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/^(  localparam int MATRIX_SLOTS = )[0-9]+;$$/\18;/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "matrix8: $< has no MATRIX_SLOTS line to change"; rm -f $@; exit 1; }
+
+$(MATRIX8_BUILD)/design.json: design.json $(MATRIX8_BUILD)/rtl/ssu_pkg.sv
+	python3 -c "import json; d = json.load(open('$<')); \
+	  d['files'] = ['$(MATRIX8_BUILD)/rtl/ssu_pkg.sv' if f == 'rtl/ssu_pkg.sv' else f for f in d['files']]; \
+	  json.dump(d, open('$@', 'w'), indent=2)"
+	@grep -q '"$(MATRIX8_BUILD)/rtl/ssu_pkg.sv"' $@ || { echo "matrix8: design.json does not list rtl/ssu_pkg.sv"; rm -f $@; exit 1; }
+
+function-matrix8: $(MATRIX8_BUILD)/design.json
+	$(SIGNOFF) run $(MATRIX8_CONFIG) --only design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function-matrix8
+
 EARLY_JOBS ?= 4
 early: $(FLOW_BUILD)/7_place.def
 	$(SIGNOFF) run $(CONFIG) --early $< -j $(EARLY_JOBS) --out build/signoff/early
 
 # Landing checks
-# Under make -j4 the function checks start at once, and the floorplan check, equivalence and the
-# early run start side by side as soon as the flow has placed the design. The early run is the
+# Under make -j4 the function checks at 16 and at 8 matrix slots start at once, and the floorplan
+# check, equivalence and the early run start side by side as soon as the flow has placed the design. The early run is the
 # longest; .ci/run gives it ten jobs.
-ci: ci-function ci-layout reset-check
+ci: ci-function ci-matrix8 ci-layout reset-check
 	@echo "CI: every step passed"
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci-function
+
+ci-matrix8: $(MATRIX8_BUILD)/design.json
+	$(SIGNOFF) run $(MATRIX8_CONFIG) --only design,bench,coverage,mutants -j 4 --out build/signoff/ci-matrix8
 
 ci-layout: check-floorplan equiv early
 
