@@ -311,9 +311,10 @@ carried in the design specification, and no requirement was relaxed.
        line may be written a cycle later than n+7, so the stated n+27 would
        not hold.
      - minor
-     - The interface gives n+7 and n+27 for ``MATRIX_SLOTS`` at 16, the built
-       value.
-     - ``test=ordering`` at 16 slots; 8 slots is not built
+     - The interface gives the write at n+6+P and the offer from n+26+P,
+       where P is the number of matrix passes (n+7 and n+27 at 16 slots,
+       n+8 and n+28 below).
+     - ``test=ordering`` at 16 slots and, in ``make ci-matrix8``, at 8
    * - F1
      - Threshold 32, 24 one-line micro-ops buffered and a 25th requested in
        cycle 638, leaving 7 entries free. The reserve picks at edges 639 to

@@ -192,9 +192,12 @@ threshold has not picked the waiting entries, the oldest of them is picked at
 edge w+17 and offered on the ``l1_`` pins from cycle w+20, and the others
 follow one an edge while the L1 takes them. At threshold 0 or 1 an entry is
 picked by the threshold at the edge after its write, so the idle drain finds
-nothing to do. With ``MATRIX_SLOTS`` at 16, the built value, a one-line
-micro-op accepted at edge n with nothing ahead of it is written at edge n+7,
-so on its own and at a threshold of 2 or more it is offered from cycle n+27.
+nothing to do. A one-line micro-op accepted at edge n with nothing ahead of
+it is written at edge n+6+P, where P is the number of matrix passes (1 with
+``MATRIX_SLOTS`` at 16, the built value, and 2 below 16). On its own and at a
+threshold of 2 or more it is therefore offered from cycle n+26+P, which is
+n+27 as built. One-line micro-ops accepted behind it, each as soon as
+``seq_ready`` allows, are written P cycles apart.
 A write restarts the count of 16. Once the idle drain has started it goes on
 until the buffer is empty, also for lines written meanwhile. It ends in the
 first cycle in which no entry waits and no picked line is left, and a line

@@ -87,6 +87,8 @@ Records:
 * ``release_1_4.rst``: the four faults of 1.3 and their fixes and tests, why
   1.4 is laid out anew, its record run and release run, and the comparison
   with 1.3.
+* ``matrix_8_slots.rst``: the bench, coverage and mutants at 8 matrix
+  slots in CI, and the fault in the second pass that they find.
 
 ``signoff.csv`` holds the main figures of the record runs of the release
 1.4 layout (rows ``ssu``) and of the 1.3 change (rows ``ssu_eco``, kept with
