@@ -36,6 +36,7 @@ release 1.3, de331a1      SIGNOFF PASS  +56.5 0       +9.4  407      0   12,905
 release 1.4 layout        GDS           +23.9 0       +8.0  551      0   12,785
 record run, 1.4 layout    GDS, sign-off +48.8 0       +5.7  551      0   12,785
 release 1.4, 05589f8      SIGNOFF PASS  +48.8 0       +5.7  551      0   12,785
+bench at 8 slots, 1462682 SIGNOFF PASS  +48.8 0       +5.7  551      0   12,785
 ========================= ============= ===== ======= ===== ======== === ======
 
 Synthesis slacks count wires by fan-out alone. Synthesis area is by Liberty,

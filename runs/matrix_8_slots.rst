@@ -90,6 +90,12 @@ mutants in ``ssu_conflict``. All are caught but one control mutant, which
 was proved equivalent. The one survivor of the draw is the reset value of
 the request spacing counter, which survives at 16 slots too.
 
+At 16 slots a whole ``make signoff JOBS=14`` of 1462682 on the development
+build (01:43 to 02:29 UTC) gave SIGNOFF PASS, 31 checks, with the same
+figures as the release run of 1.4: bench 17 of 17, gatesim 24 of 24, lines
+98.4%, branches 97.6%, mutants 29 of 30 and 20 of 20, setup +48.8 ps and
+hold +5.7 ps.
+
 Not run
 -------
 
